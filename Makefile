@@ -42,12 +42,15 @@ model:
 	$(PYTHON) -m model.make_cases
 
 # Insertion and skew of the clock trees at one corner: make clock-tree CLOCK_CORNER=fast
+# The final database is read with the flow's extracted parasitics, an earlier one with the placement
+# estimate.
 CLOCK_CORNER ?= slow
 CLOCK_STAGE  ?= 6_final
+CLOCK_SPEF   ?= $(if $(filter 6_final,$(CLOCK_STAGE)),$(FLOW_RESULTS)/6_final.spef)
 .PHONY: clock-tree
 clock-tree:
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/clock_tree.tcl CLOCK_CORNER=$(CLOCK_CORNER) \
-	  CLOCK_ODB=$(FLOW_RESULTS)/$(CLOCK_STAGE).odb
+	  CLOCK_ODB=$(FLOW_RESULTS)/$(CLOCK_STAGE).odb CLOCK_SPEF=$(CLOCK_SPEF)
 
 # Full rebuild to GDS, then sign-off and the project's own checks on the final database. Every check
 # runs, and the target fails at the end if any of them failed.

@@ -80,7 +80,7 @@ if {[catch {
       lappend macros $inst
     } elseif {[$master getType] eq "CORE_WELLTAP" || [string match TAPCELL* [$master getName]]} {
       set tap_area [expr {$tap_area + $area}]
-    } elseif {![string match FILLER* [$master getName]]} {
+    } elseif {[$master getType] ne "CORE_SPACER" && ![regexp {^(FILLER|DECAP)} [$master getName]]} {
       set cell_area [expr {$cell_area + $area}]
     }
   }
@@ -217,8 +217,9 @@ if {[catch {
     set se_net [[$inst findITerm SE] getNet]
     if {$se_net eq "NULL"} { fail "[$inst getName] has no scan enable"; continue }
     set source $se_net
-    # The enable may pass port and repair buffers on its way from scan_en.
-    for {set hops 0} {$hops < 20 && $source ne $scan_enable} {incr hops} {
+    # The enable may pass port and repair buffers on its way from scan_en: the repair chains reach
+    # 30 buffers and more, and the bound only stops a loop.
+    for {set hops 0} {$hops < 500 && $source ne $scan_enable} {incr hops} {
       set next ""
       foreach driver [$source getITerms] {
         if {[$driver isOutputSignal] && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
