@@ -5,6 +5,7 @@ One row per run that decided something. Timing is at the slow corner (SS, 0.63 V
 OCV, 10% on the typical-only macros and the specification's uncertainty, with ideal clocks before
 the clock tree. Every figure that rests on the SRAM macros' typical-only views is an estimate.
 The RTL freeze and its area figures are recorded in `rtl-freeze <rtl-freeze.rst>`_.
+``signoff.csv`` holds the figures that sign-off recorded in the signoff-full run (``--record``).
 
 .. list-table::
    :header-rows: 1
@@ -91,3 +92,12 @@ The RTL freeze and its area figures are recorded in `rtl-freeze <rtl-freeze.rst>
      - 
      - 
      - 
+   * - `signoff-full <signoff-full.rst>`_ (sign-off FAIL)
+     - sign-off and project checks on the GDS
+     - -660.6
+     - -10,060
+     - -67.7 (FF)
+     - 0
+     - 0
+     - 136,071
+     - 17,791 cells, 6,086 macros
