@@ -134,8 +134,13 @@ inputs: the port's input buffer ``input1513`` (BUFx2) drives 90.3 fF to a hold b
 wire runs in 370 pieces from y = 13 um to y = 172 um. Seven nets carry over 80 fF and 84 over
 40 fF (read from the flow's SPEF). At global routing the setup slack was +17.3 ps with placement
 parasitics: the flow runs no repair after the tree's hold buffers, and none after routing
-(``SKIP_INCREMENTAL_REPAIR``), so nothing caught these nets. Why the router strews a short net
-over the die was not traced in this run.
+(``SKIP_INCREMENTAL_REPAIR``), so nothing caught these nets. The detour is global routing's: in
+``5_1_grt.odb`` the guides of ``net1512`` (282 boxes) already reach from y = 13 to y = 173 um, and
+those of ``_014374_``, ``net10406`` and ``net8181`` likewise; each of these nets has one pin at
+x = 122 to 133 um, near the notch's south-west corner, and another at x = 161 to 210 um, south of
+the notch. Why
+global routing sends them round the die, and not a few microns round the L's inner corner, was not
+traced.
 
 *Hold.* 754 endpoints miss at FF, by -67.7 ps at worst, and a few hundred at SS and TT, in both
 modes. The worst are clk_core to clk_div2 crossings such as ``u_tracker.settled`` to
