@@ -166,8 +166,15 @@ netlist register of that name (``g_lane[10]``'s ``history_q[0]`` among them, whi
 has) and 262 netlist registers with none in the RTL. Its first read of the RTL ran
 from 08:52 to 09:42 beside the other checks; a second read, which optimises the RTL, then ran, and
 its register names do not match. The final netlist is proved equal to the synthesised one (equiv,
-6 of 6), and gate-level simulation passes 24 of 24. The check was run again alone on the same
-database (below).
+6 of 6), and gate-level simulation passes 24 of 24. Run again alone on the same final database::
+
+    signoff run signoff/palpa_pcs.toml --only rtl --out build/signoff/rtl-alone -j 4
+    PASS  rtl          7 of 7 items passed, 1871 s
+        note: not a full proof: 10 of 57783 compare points rest on 20000 random cycles
+        (u_pcs_datapath.u_delay_account.entry_first_lane_q[0], ... and 7 more)
+
+Its first read of the RTL took under a minute there. The two rtl items stand in
+``signoff/pending`` as 'tool:' rows, with the run alone as their stand-in.
 
 
 Project checks on the final database
@@ -241,5 +248,6 @@ What it decided
   follow from it); the insertion delay, where a trunk of its own for clk_core is the candidate;
   the divider counter off chain 7's root clock, or its port budget, for ``scan_out[7]``; buffers
   on the four bare scan inputs; and a smaller hold margin than 20 ps, which gave 25,030 buffers.
-- The rtl check needs to run without the load of the other checks (below).
+- The rtl check passes alone and failed under the load of the other checks; the pending rows say
+  so, and a later full run should show whether it recurs.
 
