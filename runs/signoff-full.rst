@@ -138,14 +138,13 @@ parasitics: the flow runs no repair after the tree's hold buffers, and none afte
 ``5_1_grt.odb`` the guides of ``net1512`` (282 boxes) already reach from y = 13 to y = 173 um, and
 those of ``_014374_``, ``net10406`` and ``net8181`` likewise; each of these nets has one pin at
 x = 122 to 133 um, near the notch's south-west corner, and another at x = 161 to 210 um, south of
-the notch. Why
-global routing sends them round the die, and not a few microns round the L's inner corner, was not
+the notch. Why global routing sends them round the die, and not a few microns round the L's inner corner, was not
 traced.
 
 *Hold.* 754 endpoints miss at FF, by -67.7 ps at worst, and a few hundred at SS and TT, in both
 modes. The worst are clk_core to clk_div2 crossings such as ``u_tracker.settled`` to
-``u_deskew_read.captured_settled``: the routed clk_div2 trunk (``clkbuf_0_clock_driver_u_div2_mux_out``,
-108 ps at FF on a 15 fF load) lands clk_div2 about 125 ps after clk_core at those registers, more
+``u_deskew_read.captured_settled``: the step from ``clock_driver_u_div2_mux`` to the output of
+``clkbuf_0_clock_driver_u_div2_mux_out`` takes 108 ps at FF on the routed trunk, and clk_div2 lands clk_div2 about 125 ps after clk_core at those registers, more
 than the placement estimate that hold repair used. ``scan_out[7]`` misses by 12.5 ps at FF, as
 before.
 
@@ -155,12 +154,12 @@ through chain 7. The clock slew at TT is 91.8 ps against 60 ps on 11 pins of one
 leaf (``clknet_leaf_74``), whose sinks span about 100 by 60 um.
 
 *Electrical.* 550 pins over the 320 ps slew limit at SS (worst 2.5 ns) and four pins over the
-capacitance limit (worst 95.2 fF against 46.1 fF at ``deskew_read.timer_q[71]/QN``): the same long
-nets. ``scan_in[1]``, ``[3]``, ``[6]`` and ``[7]`` each drive their chain's first scan input with
+capacitance limit (worst 95.2 fF against 46.1 fF at ``deskew_read.timer_q[71]/QN``): the worst are the
+same long nets. ``scan_in[1]``, ``[3]``, ``[6]`` and ``[7]`` each drive their chain's first scan input with
 no buffer; the other four reach a hold buffer first.
 
-*RTL.* The rtl check, which passed 7 of 7 items alone on the clock tree database of the same
-netlist (`signoff-first <signoff-first.rst>`_), failed here with 2,602 of 17,690 registers and 20
+*RTL.* The rtl check, which passed 7 of 7 items in a netlist trial on the clock tree database of
+the same netlist (`signoff-first <signoff-first.rst>`_), failed here with 2,602 of 17,690 registers and 20
 of 3,030 macro inputs "differing" from the RTL. Its point list shows 2,538 RTL registers with no
 netlist register of that name (``g_lane[10]``'s ``history_q[0]`` among them, which the netlist
 has) and 262 netlist registers with none in the RTL. Its first read of the RTL ran
