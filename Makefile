@@ -53,12 +53,20 @@ clock-tree:
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/clock_tree.tcl CLOCK_CORNER=$(CLOCK_CORNER) \
 	  CLOCK_ODB=$(FLOW_RESULTS)/$(CLOCK_STAGE).odb CLOCK_SPEF=$(CLOCK_SPEF)
 
-# Full rebuild to GDS, then sign-off and the project's own checks on the final database. Every check
-# runs, and the target fails at the end if any of them failed.
+# Full rebuild to GDS, then sign-off, the project's own checks on the final database and the
+# hand-off views, the three side by side (-k: every one runs to its end). The target fails at the end
+# if any of them failed.
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 signoff: finish
+	@if $(MAKE) --no-print-directory -k -j 3 signoff-tool signoff-checks handoff; then \
+	  echo "signoff: every check passed"; else echo "signoff: failed, see the lines above"; exit 1; fi
+
+.PHONY: signoff-tool signoff-checks
+signoff-tool:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+signoff-checks:
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory clock-tree CLOCK_CORNER=slow || failed="$$failed clock-tree-slow"; \
 	$(MAKE) --no-print-directory clock-tree CLOCK_CORNER=fast || failed="$$failed clock-tree-fast"; \
 	VT_ODB=$(FINAL_ODB) openroad -no_init -exit scripts/vt_share.tcl || failed="$$failed vt-share"; \
@@ -66,9 +74,8 @@ signoff: finish
 	  openroad -no_init -exit -threads $(FLOW_CORES) scripts/check_floorplan.tcl || failed="$$failed floorplan"; \
 	scripts/scan_shift/run.sh $(FINAL_ODB) || failed="$$failed scan-shift"; \
 	scripts/fourstate/run.sh || failed="$$failed fourstate"; \
-	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every check passed"
+	if [ -n "$$failed" ]; then echo "signoff-checks: failed:$$failed"; exit 1; fi; \
+	echo "signoff-checks: every check passed"
 
 clean:
 	rm -rf build/flow build/signoff

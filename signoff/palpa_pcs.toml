@@ -1,7 +1,9 @@
 # Palpa-PCS sign-off configuration: the implementation's part
 include = ["signoff/palpa_pcs.limits.toml", "signoff/palpa_pcs.sources.toml"]
 design = "design.json"
-patience = 4
+# The rtl check's first read of the RTL ran past its time-out at patience 4 beside the other
+# checks in run signoff-full (alone it passed in 1,871 s).
+patience = 8
 
 # The stage is 6_final for sign-off; an earlier one serves a trial of the netlist checks.
 [vars]
