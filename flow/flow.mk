@@ -27,7 +27,7 @@ FLOW_CTS_INPUTS       = $(addprefix flow/,cts.mk pre_cts.tcl clock_distribution.
   grt_repair.tcl pre_route.tcl) \
   constraints/shift.sdc
 FLOW_ROUTE_INPUTS     = $(addprefix flow/,route.mk pre_route.tcl)
-FLOW_ECO_INPUTS       = $(addprefix flow/,eco.mk eco.tcl)
+FLOW_ECO_INPUTS       = $(addprefix flow/,eco.mk eco.tcl eco_vt.tcl) constraints/func.sdc constraints/shift.sdc
 
 .PHONY: FORCE
 FORCE:
@@ -69,10 +69,14 @@ $(eval $(call flow_stage,cts,place,$(FLOW_CTS_INPUTS),$(FLOW_ORFS) do-cts \
   && $(FLOW_GRT_REPAIR) GRT_STEP=hold $(FLOW_SHIFT) GRT_FROM=4_4_hold_func GRT_TO=4_cts RUN_LOG_NAME_STEM=4_5_hold_shift,4_cts.odb))
 $(eval $(call flow_stage,route,cts,$(FLOW_ROUTE_INPUTS),$(FLOW_ORFS) do-5_1_grt do-5_2_route \
   && cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_unrepaired.odb,5_2_route_unrepaired.odb))
-# The closing ECO on the routed database: slow corner, then fast in each mode, the last session routing
-# every touched net, then fill. Its detailed routing does not fit this machine yet (trial eco1 reached
-# 40 GB at a fifth of its work, alone), so it runs only with FLOW_ECO=1; by default the routed database
-# goes to fill as it is. A change of FLOW_ECO needs rm build/flow/stamps/eco.*.
+# The closing ECO on the routed database, in two parts. With FLOW_ECO=1, buffering and sizing at the
+# slow corner, then at the fast corner in each mode, the last session routing every touched net. Its
+# detailed routing takes about 40 GB and an hour whatever the change (trial eco1), so it is left out by
+# default. Then, always, threshold-voltage swaps (eco_vt.tcl), which keep every wire: extraction with
+# the hold room at the fast corner in each mode, setup at the slow corner, hold at the fast and then the
+# typical corner in each mode, and a last check of setup at the slow corner that writes the database for
+# fill.
+# A change of FLOW_ECO needs rm build/flow/stamps/eco.*.
 FLOW_ECO ?= 0
 FLOW_ECO_RUN = $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl
 FLOW_ECO_STEPS = $(FLOW_ECO_RUN) ECO_CORNER=slow ECO_ROUTE=0 ECO_SDC=$(FLOW_ROOT)/constraints/func.sdc ECO_LIFT_SCAN_MODE=0 \
@@ -80,10 +84,19 @@ FLOW_ECO_STEPS = $(FLOW_ECO_RUN) ECO_CORNER=slow ECO_ROUTE=0 ECO_SDC=$(FLOW_ROOT
   && $(FLOW_ECO_RUN) ECO_CORNER=fast ECO_ROUTE=0 ECO_SDC=$(FLOW_ROOT)/constraints/func.sdc ECO_LIFT_SCAN_MODE=0 \
     ECO_FROM=5_2_eco_setup ECO_TO=5_2_eco_hold_func RUN_LOG_NAME_STEM=5_2_eco_hold_func \
   && $(FLOW_ECO_RUN) ECO_CORNER=fast ECO_ROUTE=1 ECO_SDC=$(FLOW_ROOT)/constraints/shift.sdc ECO_LIFT_SCAN_MODE=1 \
-    ECO_FROM=5_2_eco_hold_func ECO_TO=5_2_route RUN_LOG_NAME_STEM=5_2_eco_hold_shift
-FLOW_ECO_SKIP = cp $(FLOW_RESULTS)/5_2_route_unrepaired.odb $(FLOW_RESULTS)/5_2_route.odb
+    ECO_FROM=5_2_eco_hold_func ECO_TO=5_2_eco_routed RUN_LOG_NAME_STEM=5_2_eco_hold_shift
+FLOW_ECO_SKIP = cp $(FLOW_RESULTS)/5_2_route_unrepaired.odb $(FLOW_RESULTS)/5_2_eco_routed.odb
+FLOW_ECO_VT = $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_vt.tcl ECO_VT_FROM=5_2_eco_routed ECO_VT_TO=5_2_route
+FLOW_ECO_VT_STEPS = $(FLOW_ECO_VT) ECO_VT_STEP=extract ECO_VT_CORNER=fast ECO_VT_MODE=func RUN_LOG_NAME_STEM=5_2_eco_vt_extract \
+  && $(FLOW_ECO_VT) ECO_VT_STEP=hold_room ECO_VT_CORNER=fast ECO_VT_MODE=shift RUN_LOG_NAME_STEM=5_2_eco_vt_room \
+  && $(FLOW_ECO_VT) ECO_VT_STEP=setup ECO_VT_CORNER=slow ECO_VT_MODE=func RUN_LOG_NAME_STEM=5_2_eco_vt_setup \
+  && $(FLOW_ECO_VT) ECO_VT_STEP=hold ECO_VT_CORNER=fast ECO_VT_MODE=func RUN_LOG_NAME_STEM=5_2_eco_vt_hold_func \
+  && $(FLOW_ECO_VT) ECO_VT_STEP=hold ECO_VT_CORNER=fast ECO_VT_MODE=shift RUN_LOG_NAME_STEM=5_2_eco_vt_hold_shift \
+  && $(FLOW_ECO_VT) ECO_VT_STEP=hold ECO_VT_CORNER=typical ECO_VT_MODE=func RUN_LOG_NAME_STEM=5_2_eco_vt_hold_func_tt \
+  && $(FLOW_ECO_VT) ECO_VT_STEP=hold ECO_VT_CORNER=typical ECO_VT_MODE=shift RUN_LOG_NAME_STEM=5_2_eco_vt_hold_shift_tt \
+  && $(FLOW_ECO_VT) ECO_VT_STEP=verify ECO_VT_CORNER=slow ECO_VT_MODE=func RUN_LOG_NAME_STEM=5_2_eco_vt_verify
 $(eval $(call flow_stage,eco,route,$(FLOW_ECO_INPUTS),$(if $(filter 1,$(FLOW_ECO)),$(FLOW_ECO_STEPS),$(FLOW_ECO_SKIP)) \
-  && $(FLOW_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb))
+  && $(FLOW_ECO_VT_STEPS) && $(FLOW_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb))
 # do-finish writes the final database and reports; the GDS is streamed by its own target.
 $(eval $(call flow_stage,finish,eco,,$(FLOW_ORFS) do-finish && $(FLOW_ORFS) do-gds,6_final.gds))
 
