@@ -40,3 +40,7 @@ The flow part, about 37 minutes here, sets the time: synthesis runs on one threa
 placement took 16 minutes on four loaded threads. CI's own settings give both eight threads, which
 this trial did not measure, so the time on CI is expected lower but was not measured. The 20 minute
 aim is not met by this change alone.
+
+CI itself then passed on the landing of commit 4de9521 in 1,839 s, against 2,365 s in the trial and
+the 20 minutes aimed at. Its log is not kept, so the split between synthesis and global placement
+there is not known.
