@@ -50,6 +50,7 @@ module mac_monitor (
     int lane;
     longint index;
     real pair_start_ns;
+    real present_ns;
   } start_record_t;
   start_record_t start_list [$];
 
@@ -364,6 +365,7 @@ module mac_monitor (
     record.lane = ref_lane[slot];
     record.index = index + first_start;
     record.pair_start_ns = pair_start;
+    record.present_ns = present_ns;
     start_list.push_back(record);
   endfunction
 

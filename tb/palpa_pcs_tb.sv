@@ -156,6 +156,7 @@ module palpa_pcs_tb;
   real mac_gbps = -1.0;
   int log_depth_max = -1;
   int log_entries_checked = 0;
+  int log_entry_start = -1;
   real trackers_started_ns = -1.0;
 
   function automatic void fail(input string text);
@@ -492,6 +493,7 @@ module palpa_pcs_tb;
     value = {words[3], words[2], words[1], words[0]};
     entry_sequence = int'(value[111:96]);
     foreach (monitor.start_list[i]) if (monitor.start_list[i].ts == value[95:0]) found = i;
+    log_entry_start = found;
     log_entries_checked += 1;
     if (value[127:124] != 4'h0) fail($sformatf("log entry %0d bits 127:124 not zero", entry));
     if (found < 0) begin
@@ -1307,6 +1309,106 @@ module palpa_pcs_tb;
     wait_starts(10);
     wait_ns(300.0);
     check_log_entry(int'(write_pointer % 256), 1, entry_sequence);
+
+    check_full_log_releases();
+  endtask
+
+  // Releases on a full log during back-to-back minimum frames, each written right after a register-map
+  // access, so that the port holds the write while that access's acknowledge falls. A start presented
+  // before the clk_reg edge that takes the write must find the log still full and be dropped, and one
+  // presented 60 ns after that edge must find the released entries.
+  localparam int RELEASE_ROUNDS = 16;
+  localparam int RELEASE_ENTRIES = 2;
+
+  task automatic check_full_log_releases();
+    logic [31:0] data;
+    logic [31:0] fill;
+    logic [31:0] write_pointer;
+    logic [31:0] released;
+    logic [31:0] write_before;
+    logic [31:0] write_after;
+    logic [31:0] overflow_before;
+    logic [31:0] overflow_after;
+    longint starts_before;
+    longint written;
+    longint dropped;
+    bit acked;
+    bit err;
+    int latency;
+    int entry_sequence;
+    int first;
+    int held_rounds = 0;
+    real sampled_ns;
+    real taken_ns;
+    real present_ns;
+
+    // Counters at rest before and after
+    line.mode = MODE_IDLE;
+    wait_ns(1500.0);
+    reg_read(ADDR_LOG_WRITE_POINTER, write_before);
+    reg_read(ADDR_LOG_OVERFLOW_COUNT, overflow_before);
+    starts_before = monitor.starts;
+    line.mode = MODE_MINIMUM;
+
+    for (int round = 0; round < RELEASE_ROUNDS; round++) begin
+      fill = 0;
+      for (int tries = 0; tries < 400 && fill != 256; tries++) reg_read(ADDR_LOG_FILL, fill);
+      if (fill != 256) begin
+        fail($sformatf("LOG_FILL reads %0d during minimum frames, the log never filled", fill));
+        break;
+      end
+      reg_read(ADDR_LOG_WRITE_POINTER, write_pointer);
+      released = (write_pointer + 32'(512 - 256 + RELEASE_ENTRIES)) % 32'd512;
+
+      // The read goes through the register map, and the write follows it as soon as the protocol allows.
+      // Every other round starts the read one clk_reg cycle later, 2 ns further on the clk_div4 grid, which
+      // moves the fall of its acknowledge across a clk_reg edge.
+      if (round % 2 == 1) wait_reg(2);
+      reg_read(ADDR_LOG_OVERFLOW_COUNT, data);
+      port.access(1, ADDR_LOG_READ_POINTER, released, acked, err, data, latency);
+      sampled_ns = port.result_request_ns + reg_period_ns / 2.0;
+      taken_ns = port.result_ack_ns;
+      if (!acked || err) begin
+        fail($sformatf("release of %0d entries on a full log to read pointer %0d refused", RELEASE_ENTRIES, released));
+        continue;
+      end
+
+      // The first entry written after the release
+      wait_ns(200.0);
+      check_log_entry(int'(write_pointer % 256), 1, entry_sequence);
+      first = log_entry_start;
+      if (first < 1) continue;
+      present_ns = monitor.start_list[first].present_ns;
+      if (present_ns < taken_ns)
+        fail($sformatf("start presented at %0.3f ns was logged on a full log, before the release write was taken at %0.3f ns",
+                       present_ns, taken_ns));
+      if (monitor.start_list[first - 1].present_ns >= taken_ns + 60.0)
+        fail($sformatf("start presented at %0.3f ns was dropped, more than 60 ns after the release write was taken at %0.3f ns",
+                       monitor.start_list[first - 1].present_ns, taken_ns));
+
+      // Rounds with a start presented while the port held the write, 20 ns or more after it first sampled the
+      // request, which is as soon as a write taken at that edge could reach the log
+      for (int k = first - 1; k >= 0 && monitor.start_list[k].present_ns >= sampled_ns; k--) begin
+        if (monitor.start_list[k].present_ns >= sampled_ns + 20.0 && monitor.start_list[k].present_ns < taken_ns) begin
+          held_rounds += 1;
+          break;
+        end
+      end
+    end
+
+    line.mode = MODE_IDLE;
+    wait_ns(1500.0);
+    reg_read(ADDR_LOG_WRITE_POINTER, write_after);
+    reg_read(ADDR_LOG_OVERFLOW_COUNT, overflow_after);
+    written = longint'((write_after + 32'd512 - write_before) % 32'd512);
+    dropped = longint'(overflow_after) - longint'(overflow_before);
+    if (monitor.starts - starts_before != written + dropped)
+      fail($sformatf("%0d starts on a full log, but %0d entries written and %0d dropped", monitor.starts - starts_before,
+                     written, dropped));
+    $display("releases on a full log: %0d of %0d with a start presented while the port held the write",
+             held_rounds, RELEASE_ROUNDS);
+    if (held_rounds < 4)
+      fail($sformatf("only %0d releases had a start presented while the port held the write", held_rounds));
   endtask
 
   // Terminates in every byte and word slot, each followed by good and bad blocks

@@ -26,6 +26,8 @@ module register_driver (
   bit result_err = 0;
   logic [31:0] result_data = '0;
   int result_cycles = 0;
+  real result_request_ns = 0.0;
+  real result_ack_ns = 0.0;
   longint accesses = 0;
 
   // Request state
@@ -40,6 +42,11 @@ module register_driver (
   bit last_ack = 0;
   int low_cycles = 2;
   int abort_cycles = 0;
+  real request_ns = 0.0;
+  real ack_rise_ns = 0.0;
+
+  // The port raises reg_ack at the clk_reg edge that answers, or takes a log pointer access
+  always @(posedge reg_ack) ack_rise_ns = $realtime;
 
   initial begin
     reg_req = 1'b0;
@@ -81,6 +88,8 @@ module register_driver (
         result_err = reg_err;
         result_data = reg_rdata;
         result_cycles = cycles;
+        result_request_ns = request_ns;
+        result_ack_ns = ack_rise_ns;
         active = 0;
         completed += 1;
         reg_req = 1'b0;
@@ -108,6 +117,7 @@ module register_driver (
         reg_addr = command_addr;
         reg_wdata = command_wdata;
         reg_req = 1'b1;
+        request_ns = $realtime;
         active = 1;
         cycles = 0;
       end
