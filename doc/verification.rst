@@ -176,6 +176,12 @@ is the full sign-off run. Survivors are given by their number in the run's ``mut
      - 19 of 20 (102)
      - 98.8%
      - 98.2%
+   * - releases on a full log after a register-map read
+     - 9a4faa4
+     - 28 of 30 (12, 22)
+     - 19 of 20 (102)
+     - 98.8%
+     - 98.2%
 
 The mutants and what became of them:
 
@@ -207,20 +213,39 @@ The mutants and what became of them:
    * - 102: reset value of ``beyond_q`` bit 2 inverted on physical lane 1 (``deskew_lane``)
      - Equivalent, see below.
    * - 4: read-pointer write with ``state == IDLE`` stuck at 1 (``register_port``)
-     - Survives, not equivalent. A LOG_READ_POINTER write that arrives while the port still waits
-       for the previous access's acknowledge to fall is taken into the log in that wait, up to
-       about three clk_reg cycles before the port takes it and raises ``reg_ack``. The value,
-       ``reg_err`` and every register read are the same, since a value legal then is legal later.
-       Only the released entries reach the log earlier, so a start near a full log can be logged
-       instead of dropped. The interface bounds that time from above only (within 60 ns of the
-       edge that takes the write), so no test from it can tell the two apart.
+     - Caught since commit 9a4faa4 by the releases on a full log in the log run. A LOG_READ_POINTER
+       write that arrives while the port still waits for the previous access's acknowledge to fall
+       is taken into the log in that wait, before the port takes it and raises ``reg_ack``. The value,
+       ``reg_err`` and every register read are the same, so only the time at which the log sees the
+       released entries differs. The interface gives that time as within 60 ns of the clk_reg edge
+       that takes the write, and the log cannot act on a write before it is taken. During
+       back-to-back minimum frames the run therefore releases two entries of a full log 16 times,
+       each write right after a LOG_OVERFLOW_COUNT read, and checks that the first start logged
+       afterwards was presented at or after the edge that took the write, that the start before it
+       was presented less than 60 ns after that edge, and that the starts add up to the entries
+       written and the overflow count. Every other round starts the read one clk_reg cycle later.
+       A first version without that kept one phase to clk_div4 in every round, so the port held the
+       write for two cycles only and the mutant's early release still reached the log after the
+       edge, and the run failed on its count of rounds with a start in the wait (0 of 16, at least
+       4 asked). With it, 5 to 11 of the 16 rounds have a start presented in the wait over seeds 1
+       to 12, the design passes, and the mutant fails in every seed with a start logged 2.8 to 12.0
+       ns before the edge (11.4 ns in the sign-off run). The 60 ns bound failed on a copy of the RTL
+       with a 14-stage toggle synchronizer, and the count on one whose overflow count wraps at 512.
    * - 12: ``pointer_toggle_seen`` stuck at 0 in ``pointer_arrived`` (``timestamp_log``)
      - Survives, not equivalent. The log then takes the held read pointer on every clk_div4 cycle
-       while the toggle is high. In zero-delay simulation the held bits change together, so the
-       only effect is that a release reaches the log one cycle later when the toggle rises and up
-       to two cycles earlier when it falls, both within the 60 ns of the interface. The real fault,
-       sampling the held pointer without waiting for its synchronized toggle, shows only in a
-       simulation with skew or metastability across the held bits, which the bench does not have.
+       while the synchronized toggle is high, instead of once after it changes. The held pointer
+       changes only with its toggle and at most every fourth clk_reg cycle, so in zero-delay
+       simulation the log still takes every value whole. A release reaches it up to two clk_div4
+       cycles earlier when the toggle falls and one cycle later when it rises, always after the edge
+       that takes the write and within the 60 ns of the interface, and the log's restart after a
+       reset moves by one cycle, within its 85 ns. No test at the ports can tell the two apart. The
+       real fault, sampling the held pointer without waiting for its synchronized toggle, shows only
+       with skew or metastability across the held bits, or as a breach of the crossing's protocol
+       inside the log. A check bound to ``timestamp_log`` that lets ``read_pointer_seen`` change only
+       at the clk_div4 edge after ``pointer_toggle_seen`` changed, or in the log's reset, failed on
+       the mutant in the log run and passed on the design in all 12 runs (tried at commit 9a4faa4
+       on a copy, outside the bench). Sign-off's bench may not reach inside the design, and the
+       netlist runs have no such signals, so the check is not in the bench.
 
 Mutant 22 changes the reset value of ``relock_previous[1]`` from 0 to 1. The register delays
 ``relock_request`` by one clk_core cycle for the edge detector ``lane_relock = relock_request &
