@@ -1317,7 +1317,7 @@ module palpa_pcs_tb;
   // access, so that the port holds the write while that access's acknowledge falls. A start presented
   // before the clk_reg edge that takes the write must find the log still full and be dropped, and one
   // presented 60 ns after that edge must find the released entries.
-  localparam int RELEASE_ROUNDS = 16;
+  localparam int RELEASE_ROUNDS = 24;
   localparam int RELEASE_ENTRIES = 2;
 
   task automatic check_full_log_releases();
@@ -1362,8 +1362,9 @@ module palpa_pcs_tb;
 
       // The read goes through the register map, and the write follows it as soon as the protocol allows.
       // Every other round starts the read one clk_reg cycle later, 2 ns further on the clk_div4 grid, which
-      // moves the fall of its acknowledge across a clk_reg edge.
-      if (round % 2 == 1) wait_reg(2);
+      // moves the fall of its acknowledge across a clk_reg edge. The wait ends between two falling edges,
+      // so the shift does not depend on the order of the driver and this task at an edge.
+      if (round % 2 == 1) wait_ns(1.5 * reg_period_ns);
       reg_read(ADDR_LOG_OVERFLOW_COUNT, data);
       port.access(1, ADDR_LOG_READ_POINTER, released, acked, err, data, latency);
       sampled_ns = port.result_request_ns + reg_period_ns / 2.0;
