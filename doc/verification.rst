@@ -182,6 +182,12 @@ is the full sign-off run. Survivors are given by their number in the run's ``mut
      - 19 of 20 (102)
      - 98.8%
      - 98.2%
+   * - the same, 24 rounds, shifted by a wait between edges
+     - 6c37f05
+     - 28 of 30 (12, 22)
+     - 19 of 20 (102)
+     - 98.8%
+     - 98.2%
 
 The mutants and what became of them:
 
@@ -219,7 +225,7 @@ The mutants and what became of them:
        ``reg_err`` and every register read are the same, so only the time at which the log sees the
        released entries differs. The interface gives that time as within 60 ns of the clk_reg edge
        that takes the write, and the log cannot act on a write before it is taken. During
-       back-to-back minimum frames the run therefore releases two entries of a full log 16 times,
+       back-to-back minimum frames the run therefore releases two entries of a full log 24 times,
        each write right after a LOG_OVERFLOW_COUNT read, and checks that the first start logged
        afterwards was presented at or after the edge that took the write, that the start before it
        was presented less than 60 ns after that edge, and that the starts add up to the entries
@@ -227,10 +233,11 @@ The mutants and what became of them:
        A first version without that kept one phase to clk_div4 in every round, so the port held the
        write for two cycles only and the mutant's early release still reached the log after the
        edge, and the run failed on its count of rounds with a start in the wait (0 of 16, at least
-       4 asked). With it, 5 to 11 of the 16 rounds have a start presented in the wait over seeds 1
-       to 12, the design passes, and the mutant fails in every seed with a start logged 2.8 to 12.0
-       ns before the edge (11.4 ns in the sign-off run). The 60 ns bound failed on a copy of the RTL
-       with a 14-stage toggle synchronizer, and the count on one whose overflow count wraps at 512.
+       4 asked). Since commit 6c37f05, 7 to 15 of the 24 rounds have a start presented in the wait
+       over seeds 1 to 12, the design passes, and the mutant fails in every seed with a start logged
+       2.8 to 12.0 ns before the edge (11.4 ns in the sign-off runs of commits 9a4faa4 and 6c37f05).
+       The 60 ns bound failed on a copy of the RTL with a 14-stage toggle synchronizer, and the
+       count on one whose overflow count wraps at 512.
    * - 12: ``pointer_toggle_seen`` stuck at 0 in ``pointer_arrived`` (``timestamp_log``)
      - Survives, not equivalent. The log then takes the held read pointer on every clk_div4 cycle
        while the synchronized toggle is high, instead of once after it changes. The held pointer
