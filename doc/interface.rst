@@ -649,8 +649,8 @@ which is edge 1, as under Resets.
        also gives a legal fill against the true one. Moving the pointer back is refused, because
        against a lagging write pointer it could let the log overrun unread entries. The value is taken whole or refused whole, so
        no entry is lost or returned twice. The log sees the released entries within 60 ns of the
-       clk_reg edge that takes the write, and a start that finds the log still full before then is
-       dropped and counted.
+       clk_reg edge that takes the write and never before that edge, and a start that finds the log
+       still full before then is dropped and counted.
    * - A start on a full log
      - The entry is dropped, LOG_OVERFLOW_COUNT rises by one and the sequence number still
        advances. The MAC gets the word and its timestamp as usual.
