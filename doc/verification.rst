@@ -65,7 +65,9 @@ Checks made in every run:
        more blocks after one, starts 20 or more blocks deep
    * - ``+test=log``
      - register-map refusals, log reads during back-to-back minimum frames, fill, overflow, wrap,
-       refused pointers (fill below 0, above 256, a move back), a disabled log
+       refused pointers (fill below 0, above 256, a move back), a disabled log, and releases of a
+       full log right after a register-map read (no start logged before the edge that takes the
+       write, none dropped 60 ns after it)
    * - ``+test=terminate``
      - terminates in every byte and word slot followed by each block kind, including an E block as
        the look-ahead of slot 7; a silent gasket lane must drop alignment until the trackers settle
@@ -305,6 +307,13 @@ Checks seen to fail
    * - fall of ``mac_aligned`` after the late word
      - mutant 108 of the draw on commit c70e571, workload with seeds 1 to 12: every one fails,
        ``mac_aligned`` still high 33 to 36 ns after the late word
+   * - full-log releases: start logged before the edge that takes the write
+     - mutant 4 of the draw, applied to a copy of the RTL, log run with seeds 1 to 12: every seed
+       fails with a start logged 2.8 to 12.0 ns before that edge
+   * - full-log releases: 60 ns bound
+     - a copy of the RTL with a 14-stage toggle synchronizer on the read pointer
+   * - full-log releases: starts against entries written and the overflow count
+     - a copy of the RTL whose overflow count wraps at 512
    * - shift mode with ``scan_clk`` low
      - mutant 15 of the draw on commit 1780778: every run fails with 24 rises of ``clk_div4_out``
    * - rising-edge sampling
