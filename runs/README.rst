@@ -165,3 +165,12 @@ fp4 stop at global routing, where setup and hold are read with global-route para
      - 
      - 
      - 
+   * - `eco-vt <eco-vt.rst>`_ vt1: threshold-voltage swaps on signoff-full's routed database
+     - ECO sessions (trial, no fill or sign-off)
+     - -487.0 (-656.2 before)
+     - 
+     - -60.8 (FF; -67.7 before)
+     - 
+     - 
+     - 
+     - 
