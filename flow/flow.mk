@@ -86,17 +86,21 @@ FLOW_ECO_STEPS = $(FLOW_ECO_RUN) ECO_CORNER=slow ECO_ROUTE=0 ECO_SDC=$(FLOW_ROOT
   && $(FLOW_ECO_RUN) ECO_CORNER=fast ECO_ROUTE=1 ECO_SDC=$(FLOW_ROOT)/constraints/shift.sdc ECO_LIFT_SCAN_MODE=1 \
     ECO_FROM=5_2_eco_hold_func ECO_TO=5_2_eco_routed RUN_LOG_NAME_STEM=5_2_eco_hold_shift
 FLOW_ECO_SKIP = cp $(FLOW_RESULTS)/5_2_route_unrepaired.odb $(FLOW_RESULTS)/5_2_eco_routed.odb
-FLOW_ECO_VT = $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_vt.tcl ECO_VT_FROM=5_2_eco_routed ECO_VT_TO=5_2_route
-FLOW_ECO_VT_STEPS = $(FLOW_ECO_VT) ECO_VT_STEP=extract ECO_VT_CORNER=fast ECO_VT_MODE=func RUN_LOG_NAME_STEM=5_2_eco_vt_extract \
-  && $(FLOW_ECO_VT) ECO_VT_STEP=hold_room ECO_VT_CORNER=fast ECO_VT_MODE=shift RUN_LOG_NAME_STEM=5_2_eco_vt_room \
-  && $(FLOW_ECO_VT) ECO_VT_STEP=setup ECO_VT_CORNER=slow ECO_VT_MODE=func RUN_LOG_NAME_STEM=5_2_eco_vt_setup \
-  && $(FLOW_ECO_VT) ECO_VT_STEP=hold ECO_VT_CORNER=fast ECO_VT_MODE=func RUN_LOG_NAME_STEM=5_2_eco_vt_hold_func \
-  && $(FLOW_ECO_VT) ECO_VT_STEP=hold ECO_VT_CORNER=fast ECO_VT_MODE=shift RUN_LOG_NAME_STEM=5_2_eco_vt_hold_shift \
-  && $(FLOW_ECO_VT) ECO_VT_STEP=hold ECO_VT_CORNER=typical ECO_VT_MODE=func RUN_LOG_NAME_STEM=5_2_eco_vt_hold_func_tt \
-  && $(FLOW_ECO_VT) ECO_VT_STEP=hold ECO_VT_CORNER=typical ECO_VT_MODE=shift RUN_LOG_NAME_STEM=5_2_eco_vt_hold_shift_tt \
-  && $(FLOW_ECO_VT) ECO_VT_STEP=verify ECO_VT_CORNER=slow ECO_VT_MODE=func RUN_LOG_NAME_STEM=5_2_eco_vt_verify
+FLOW_ECO_VT_RUN = $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_vt.tcl ECO_VT_FROM=5_2_eco_routed ECO_VT_TO=5_2_route
+FLOW_ECO_VT_STEPS = $(FLOW_ECO_VT_RUN) ECO_VT_STEP=extract ECO_VT_CORNER=fast ECO_VT_MODE=func RUN_LOG_NAME_STEM=5_2_eco_vt_extract \
+  && $(FLOW_ECO_VT_RUN) ECO_VT_STEP=hold_room ECO_VT_CORNER=fast ECO_VT_MODE=shift RUN_LOG_NAME_STEM=5_2_eco_vt_room \
+  && $(FLOW_ECO_VT_RUN) ECO_VT_STEP=setup ECO_VT_CORNER=slow ECO_VT_MODE=func RUN_LOG_NAME_STEM=5_2_eco_vt_setup \
+  && $(FLOW_ECO_VT_RUN) ECO_VT_STEP=hold ECO_VT_CORNER=fast ECO_VT_MODE=func RUN_LOG_NAME_STEM=5_2_eco_vt_hold_func \
+  && $(FLOW_ECO_VT_RUN) ECO_VT_STEP=hold ECO_VT_CORNER=fast ECO_VT_MODE=shift RUN_LOG_NAME_STEM=5_2_eco_vt_hold_shift \
+  && $(FLOW_ECO_VT_RUN) ECO_VT_STEP=hold ECO_VT_CORNER=typical ECO_VT_MODE=func RUN_LOG_NAME_STEM=5_2_eco_vt_hold_func_tt \
+  && $(FLOW_ECO_VT_RUN) ECO_VT_STEP=hold ECO_VT_CORNER=typical ECO_VT_MODE=shift RUN_LOG_NAME_STEM=5_2_eco_vt_hold_shift_tt \
+  && $(FLOW_ECO_VT_RUN) ECO_VT_STEP=verify ECO_VT_CORNER=slow ECO_VT_MODE=func RUN_LOG_NAME_STEM=5_2_eco_vt_verify
+# FLOW_ECO_VT=0 leaves the swaps out, for a comparison.
+FLOW_ECO_VT ?= 1
+FLOW_ECO_VT_SKIP = cp $(FLOW_RESULTS)/5_2_eco_routed.odb $(FLOW_RESULTS)/5_2_route.odb
 $(eval $(call flow_stage,eco,route,$(FLOW_ECO_INPUTS),$(if $(filter 1,$(FLOW_ECO)),$(FLOW_ECO_STEPS),$(FLOW_ECO_SKIP)) \
-  && $(FLOW_ECO_VT_STEPS) && $(FLOW_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb))
+  && $(if $(filter 1,$(FLOW_ECO_VT)),$(FLOW_ECO_VT_STEPS),$(FLOW_ECO_VT_SKIP)) \
+  && $(FLOW_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb))
 # do-finish writes the final database and reports; the GDS is streamed by its own target.
 $(eval $(call flow_stage,finish,eco,,$(FLOW_ORFS) do-finish && $(FLOW_ORFS) do-gds,6_final.gds))
 
