@@ -836,7 +836,8 @@ flow's own script rather than the tree builder:
 Each group is cut in halves across its longer side until it is small enough. Each branch and leaf
 buffer stands at the centre of what it drives, and each trunk buffer halfway there from the driver,
 which halves the longest wire. The driver, trunk and branch nets carry a non-default rule of twice
-the width and spacing on M5 to M7, and every clock net is routed on M5 to M7. A macro clock pin
+the spacing on M5 to M7 at the minimum width, since the kit's width tables allow no width between
+the minimum and five times it, and every clock net is routed on M5 to M7. A macro clock pin
 loads 25 fF, as much as a whole leaf of registers, so each one gets a leaf buffer of its own beside
 it on the nearest branch. ``clk_div4_out`` leaves the same way through a buffer beside the pin, so
 that the pin's edge comes with the MAC output registers'. clk_reg's tree is the tree builder's.

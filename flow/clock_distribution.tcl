@@ -76,8 +76,11 @@ proc nearest_branch {branches x y} {
   return $best
 }
 
-# Non-default rule for the trunk and branch nets: twice the width and spacing on M5 to M7
-create_ndr -name clock_trunk -width {M5 0.048 M6 0.064 M7 0.064} -spacing {M5 0.048 M6 0.064 M7 0.064}
+# Non-default rule for the trunk and branch nets: twice the spacing on M5 to M7
+# The kit's width tables allow only 0.024, 0.12, ... um on M5 and 0.032, 0.16, ... um on M6 and M7,
+# so the rule keeps the minimum width. Twice the width left about 5,300 rect-only violations on M5
+# that detailed routing did not remove (runs/signoff-second.rst).
+create_ndr -name clock_trunk -spacing {M5 0.048 M6 0.064 M7 0.064}
 
 foreach clock {core div2 div4} {
   set driver [$block findInst clock_driver_u_${clock}_gate_u_gate]

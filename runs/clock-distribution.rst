@@ -62,7 +62,8 @@ Fix
 - ``flow/pre_cts.tcl`` moves the root mux, the gates and the gate-enable flop beside the
   ``clk_core`` pin, with a BUFx24 after each gate.
 - ``flow/clock_distribution.tcl`` builds driver, trunk, branch and leaf levels (see the
-  specification's clock plan), with a double-width, double-spacing rule on the long nets and a leaf
+  specification's clock plan), with a double-spacing rule on the long nets (double width too until the second full run, whose
+  detailed routing it stopped) and a leaf
   buffer of its own for each 25 fF macro clock pin and for ``clk_div4_out``.
 - ``flow/clock_balance.tcl`` pads early subtrees level by level, then the earlier clocks' roots, on
   the placement estimate after the tree and again on global-route parasitics.
