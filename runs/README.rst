@@ -174,3 +174,12 @@ fp4 stop at global routing, where setup and hold are read with global-route para
      - 
      - 
      - 
+   * - `signoff-second <signoff-second.rst>`_ (stopped): commit 566409d, clean checkout
+     - detailed routing, third iteration (not converging)
+     - +22.7 (GR, after repair)
+     - 
+     - +6.2 (FF, placement estimate)
+     - 0
+     - 10,359 (router)
+     - 
+     - 
