@@ -30,7 +30,9 @@ Stages
        270 ps at SS, seven buffers at clk_reg's root (mean 144 ps before). Setup repair at SS: 313
        buffers on 139 nets for slew and capacitance, then +22.7 ps setup, 3 slew violations. Hold at
        FF on the placement estimate: 6,529 buffers in func mode (4,113 endpoints, +6.2 ps after),
-       2,370 in shift mode (788 endpoints, +9.9 ps after), 8,899 in all
+       2,370 in shift mode (788 endpoints, +9.9 ps after), 8,899 in all; by what the end of their
+       chain feeds (``scripts/hold_buffers.tcl``): 1,923 a scan input, 526 a macro input, 779 a
+       register's data pin, 5,671 a logic gate on the way to a register
    * - global routing
      - 22
      - no overflow; usage M2 50.5%, M3 46.9%, M4 31.4%, M5 23.4%, M6 20.1%, M7 6.7%; 1,089,940 um
