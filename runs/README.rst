@@ -183,3 +183,12 @@ fp4 stop at global routing, where setup and hold are read with global-route para
      - 10,359 (router)
      - 
      - 
+   * - `signoff-second <signoff-second.rst>`_ ndr1: its tree database with the rule's minimum width
+     - first detailed routing iteration, 80% (stopped at the session's end)
+     - 
+     - 
+     - 
+     - 0
+     - 18,642 at 80% (24,184 before)
+     - 
+     - 

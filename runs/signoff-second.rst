@@ -65,8 +65,31 @@ stage balances on global-route parasitics, so the narrower wires are balanced ag
 stage runs anew.
 
 Trial ndr1 checks the fix without rebuilding the tree: the run's ``4_cts.odb`` with the rule's
-widths set to the minimum in place, then global and detailed routing alone. Its outcome is recorded
-below.
+widths set to the minimum in place, then global and detailed routing alone at seven threads. Global
+routing again found no overflow (M2 50.6%, M3 47.0%). The first iteration of detailed routing reports
+its running marker count as it goes, and it stayed about a quarter under the stopped run's at every
+step it reached before the trial had to stop for the session's end:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - first iteration done
+     - markers, rule with doubled width
+     - markers, trial ndr1
+   * - 30%
+     - 8,743
+     - 6,730
+   * - 60%
+     - 16,945
+     - 13,087
+   * - 80%
+     - 24,184
+     - 18,642
+
+The running count does not say which markers are rect-only, and the iteration's closing table, which
+does, was not reached. Whether the rect-only markers are gone, and whether the router then converges,
+is left to the next full run.
 
 Not run
 -------
