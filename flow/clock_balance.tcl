@@ -4,8 +4,11 @@
 # leaves get a wider one, since their spread is small and there are hundreds of them.
 # Between the clocks, buffers at the roots of the earlier clocks bring the three means together.
 # clk_reg is asynchronous, but in shift mode every tree carries scan_clk, and a clk_reg tree 180 ps
-# shorter than the others made hold misses on its paths into clk_div4 and at scan_out[7] (trial fp4),
-# so its root is brought up to the others too.
+# shorter than the others made hold misses on its paths into clk_div4 and at scan_out[7] (trial fp4).
+# In shift mode scan_clk reaches clk_reg's mux and the root mux by different wires, so clk_reg is
+# brought to the others in a session of its own in shift mode, on the muxes' scan inputs, where the
+# buffers delay scan_clk alone (clock_balance::shift). Padded at its root from the functional
+# clk_reg, it came 140 ps late in shift mode and took 5,874 hold buffers (runs/signoff-third.rst).
 # The session must have sourced /opt/signoff/sdc.tcl and estimated its parasitics, and it defines
 # clock_balance_open and clock_balance_commit, which open a round of changes and then legalize them and
 # estimate the parasitics again.
@@ -59,12 +62,13 @@ proc clock_balance::level_means {pins level} {
 }
 
 # A buffer ahead of one tree buffer's input, beside it
-proc clock_balance::pad {name} {
+proc clock_balance::pad {name {pin A}} {
   variable pad_master
   variable added
   set block [ord::get_db_block]
   set inst [$block findInst $name]
-  set input [$inst findITerm A]
+  if {$inst eq "NULL"} { utl::error FLW 153 "No instance $name to pad" }
+  set input [$inst findITerm $pin]
   set upstream [$input getNet]
   # Names stay unique over the sessions that balance the same database
   while {[$block findInst clock_pad_$added] ne "NULL"} { incr added }
@@ -117,11 +121,60 @@ proc clock_balance::between {step tolerance} {
   }
   set latest [tcl::mathfunc::max {*}[lmap clock $synchronous { dict get $means $clock }]]
   clock_balance_open
-  foreach clock [concat $synchronous clk_reg] {
+  foreach clock $synchronous {
     set count [expr {max(0, int(($latest - $tolerance - [dict get $means $clock]) / $step + 0.5))}]
-    set driver [expr {$clock eq "clk_reg" ? "clock_driver_u_reg_mux_u_mux" : "clock_driver_u_[string range $clock 4 end]_gate_u_gate"}]
+    set driver "clock_driver_u_[string range $clock 4 end]_gate_u_gate"
     for {set i 0} {$i < $count} {incr i} { pad $driver }
     utl::info FLW 152 [format "%s mean %.0f ps, %d buffers at its root" $clock [dict get $means $clock] $count]
   }
+  utl::info FLW 152 [format "clk_reg mean %.0f ps, balanced in shift mode" [dict get $means clk_reg]]
+  clock_balance_commit
+}
+
+# The clock driver that a register or macro clock pin hangs from, through the tree's buffers
+proc clock_balance::tree_of {pin} {
+  set db_pin [sta::sta_to_db_pin $pin]
+  if {$db_pin eq "NULL"} { return "" }
+  set net [$db_pin getNet]
+  for {set hops 0} {$hops < 60 && $net ne "NULL"} {incr hops} {
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq ""} { return "" }
+    if {[string match clock_driver_* [$driver getName]]} { return [$driver getName] }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} { return "" }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Shift mode, with every tree on scan_clk: buffers on the scan input of clk_reg's mux, or of the root
+# mux, bring the mean of clk_reg's registers to that of the other trees' registers. The session must
+# time shift mode with the scan_mode case analysis lifted, as hold repair in shift mode does.
+proc clock_balance::shift {step tolerance} {
+  set reg {}
+  set others {}
+  dict for {clock pins} [latencies] {
+    dict for {pin latency} $pins {
+      set tree [tree_of $pin]
+      if {$tree eq "clock_driver_u_reg_mux_u_mux"} {
+        lappend reg $latency
+      } elseif {$tree ne ""} {
+        lappend others $latency
+      }
+    }
+  }
+  if {![llength $reg] || ![llength $others]} {
+    utl::error FLW 154 "Shift balance found [llength $reg] clk_reg and [llength $others] other register clock pins"
+  }
+  set reg_mean [expr {[tcl::mathop::+ {*}$reg] / [llength $reg]}]
+  set others_mean [expr {[tcl::mathop::+ {*}$others] / [llength $others]}]
+  set difference [expr {$others_mean - $reg_mean}]
+  set count [expr {max(0, int((abs($difference) - $tolerance) / $step + 0.5))}]
+  set mux [expr {$difference > 0 ? "u_clock_reset.u_reg_mux.u_mux" : "u_clock_reset.u_root_mux.u_mux"}]
+  clock_balance_open
+  for {set i 0} {$i < $count} {incr i} { pad $mux B1 }
+  utl::info FLW 155 [format "shift mode: clk_reg tree mean %.0f ps over %d pins, other trees %.0f ps over %d pins, %d buffers on the scan input of %s" \
+    $reg_mean [llength $reg] $others_mean [llength $others] $count $mux]
   clock_balance_commit
 }

@@ -57,14 +57,15 @@ $(eval $(call flow_stage,floorplan,synth,$(FLOW_FLOORPLAN_INPUTS),$(FLOW_ORFS) d
 $(eval $(call flow_stage,globalplace,floorplan,$(FLOW_PLACE_INPUTS),$(FLOW_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,3_3_place_gp.odb))
 $(eval $(call flow_stage,place,globalplace,,$(FLOW_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,3_place.odb))
 # After the tree, balance and repair run against global-route parasitics, one step and one corner a
-# session: the clock balance and then slew, capacitance and setup at the slow corner, then hold at the
-# fast corner, the functional mode first.
+# session: the clock balance, clk_reg's balance in shift mode, and then slew, capacitance and setup at
+# the slow corner, then hold at the fast corner, the functional mode first.
 FLOW_GRT_REPAIR = $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/grt_repair.tcl
 FLOW_FUNC = GRT_SDC=$(FLOW_ROOT)/constraints/func.sdc GRT_LIFT_SCAN_MODE=0
 FLOW_SHIFT = GRT_SDC=$(FLOW_ROOT)/constraints/shift.sdc GRT_LIFT_SCAN_MODE=1
 $(eval $(call flow_stage,cts,place,$(FLOW_CTS_INPUTS),$(FLOW_ORFS) do-cts \
   && $(FLOW_GRT_REPAIR) GRT_STEP=balance $(FLOW_FUNC) GRT_FROM=4_1_cts GRT_TO=4_2_balance RUN_LOG_NAME_STEM=4_2_balance \
-  && $(FLOW_GRT_REPAIR) GRT_STEP=setup $(FLOW_FUNC) GRT_FROM=4_2_balance GRT_TO=4_3_setup RUN_LOG_NAME_STEM=4_3_setup \
+  && $(FLOW_GRT_REPAIR) GRT_STEP=balance_shift $(FLOW_SHIFT) GRT_FROM=4_2_balance GRT_TO=4_2_balance_shift RUN_LOG_NAME_STEM=4_2_balance_shift \
+  && $(FLOW_GRT_REPAIR) GRT_STEP=setup $(FLOW_FUNC) GRT_FROM=4_2_balance_shift GRT_TO=4_3_setup RUN_LOG_NAME_STEM=4_3_setup \
   && $(FLOW_GRT_REPAIR) GRT_STEP=hold $(FLOW_FUNC) GRT_FROM=4_3_setup GRT_TO=4_4_hold_func RUN_LOG_NAME_STEM=4_4_hold_func \
   && $(FLOW_GRT_REPAIR) GRT_STEP=hold $(FLOW_SHIFT) GRT_FROM=4_4_hold_func GRT_TO=4_cts RUN_LOG_NAME_STEM=4_5_hold_shift,4_cts.odb))
 $(eval $(call flow_stage,route,cts,$(FLOW_ROUTE_INPUTS),$(FLOW_ORFS) do-5_1_grt do-5_2_route \

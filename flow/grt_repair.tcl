@@ -19,22 +19,22 @@ set_dont_use $::env(DONT_USE_CELLS)
 # through the gate. The case analysis is lifted here so that the shift paths are seen at all.
 if {$::env(GRT_LIFT_SCAN_MODE)} { unset_case_analysis [get_ports scan_mode] }
 
-# Parasitics: global routing for the balance and the setup repair. Hold is repaired on the placement
-# estimate, as before the clocks were balanced on global routing: against global-route parasitics
-# every hold buffer reroutes its nets, and trial fp4 inserted 956 buffers in 40 minutes of 3,858
-# endpoints. The estimate's data paths stay within 5.5 ps of extraction at 95% of hold endpoints
-# (runs/repair-stages.rst), which the margin covers, and the closing ECO repairs what extraction shows.
+# Parasitics: global routing for every step. The clock rule keeps the minimum width, so a clock wire's
+# delay depends on the layers that global routing gives it, which the placement estimate does not
+# model: on the third run's tree the placement estimate with M6 wires put clk_core and clk_div2 29 and
+# 39 ps early at FF on the mean, and single pins 1 to 70 ps off (scripts/clock_views.tcl,
+# runs/signoff-third.rst). Hold repair therefore starts from global-route parasitics for every net
+# and estimates from the placement only the nets that it makes or changes: routing each hold buffer's
+# nets again (trial fp4) inserted 956 buffers in 40 minutes.
 source $::env(PALPA_FLOW)/pre_route.tcl
+global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+estimate_parasitics -global_routing
 if {$step eq "hold"} {
-  set_wire_rc -clock -layer M6
-  estimate_parasitics -placement
+  est::set_parasitics_src placement
   proc update_parasitics {} {
     detailed_placement
-    estimate_parasitics -placement
   }
 } else {
-  global_route {*}$::env(GLOBAL_ROUTE_ARGS)
-  estimate_parasitics -global_routing
   proc update_parasitics {} {
     global_route -start_incremental
     detailed_placement
@@ -42,22 +42,34 @@ if {$step eq "hold"} {
     estimate_parasitics -global_routing
   }
 }
+# Mean clock latency of each clock at the session's corner, before and after the repair
+proc clock_means {} {
+  dict for {clock pins} [clock_balance::latencies] {
+    set values [dict values $pins]
+    puts [format "clock mean %s %.1f ps over %d pins" $clock [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [llength $values]]
+  }
+}
+source $::env(PALPA_FLOW)/clock_balance.tcl
+clock_means
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 puts "slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
 
 # Clock balance, in a session of its own: after its incremental routing rounds, repair_design stopped
 # on an inconsistent parasitics state (EST-0104) even once the design was routed again in full.
-if {$step eq "balance"} {
+if {$step eq "balance" || $step eq "balance_shift"} {
   proc clock_balance_open {} { global_route -start_incremental }
   proc clock_balance_commit {} {
     detailed_placement
     global_route -end_incremental
     estimate_parasitics -global_routing
   }
-  source $::env(PALPA_FLOW)/clock_balance.tcl
-  clock_balance::within $::env(CLOCK_PAD_STEP) $::env(CLOCK_TOLERANCE) $::env(CLOCK_LEAF_TOLERANCE)
-  clock_balance::between $::env(CLOCK_PAD_STEP) $::env(CLOCK_TOLERANCE)
+  if {$step eq "balance"} {
+    clock_balance::within $::env(CLOCK_PAD_STEP) $::env(CLOCK_TOLERANCE) $::env(CLOCK_LEAF_TOLERANCE)
+    clock_balance::between $::env(CLOCK_PAD_STEP) $::env(CLOCK_TOLERANCE)
+  } else {
+    clock_balance::shift $::env(CLOCK_PAD_STEP) $::env(CLOCK_TOLERANCE)
+  }
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
   write_db $::env(RESULTS_DIR)/$::env(GRT_TO).odb
@@ -78,6 +90,7 @@ if {$step eq "setup"} {
 update_parasitics
 detailed_placement
 check_placement -verbose
+clock_means
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
