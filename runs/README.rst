@@ -192,3 +192,48 @@ fp4 stop at global routing, where setup and hold are read with global-route para
      - 18,642 at 80% (24,184 before)
      - 
      - 
+   * - `signoff-third <signoff-third.rst>`_ (stopped): commit 6431230, stages to placement from the cache
+     - global routing, 48 extra iterations with overflow (not converging)
+     - +28.3 (GR, after repair)
+     - 
+     - +10.0 (FF, placement estimate)
+     - not cleared
+     - 
+     - 
+     - 
+   * - `tree-speed <tree-speed.rst>`_ t1: hold repair from global-route parasitics
+     - hold repair after the tree
+     - 
+     - 
+     - +10.0 (FF, 14,548 buffers)
+     - 
+     - 
+     - 
+     - 
+   * - `tree-speed <tree-speed.rst>`_ t2: smaller trunk groups
+     - clock balance (stopped: no faster)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `tree-speed <tree-speed.rst>`_ t3: clocks on M6 and M7 only
+     - clock balance (stopped: global routing not converging)
+     - 
+     - 
+     - 
+     - not cleared
+     - 
+     - 
+     - 
+   * - `tree-speed <tree-speed.rst>`_ t4: commit b27dcdd, clk_reg balanced in shift mode
+     - global routing; detailed routing trial
+     - +12.7 (GR, after repair)
+     - 
+     - +10.0 (FF, 10,679 buffers)
+     - 0
+     - 
+     - 
+     - 

@@ -44,3 +44,7 @@ aim is not met by this change alone.
 CI itself then passed on the landing of commit 4de9521 in 1,839 s, against 2,365 s in the trial and
 the 20 minutes aimed at. Its log is not kept, so the split between synthesis and global placement
 there is not known.
+
+On the landing of commit 6431230 CI passed in 1,782 s. Its log is not kept either; the flow through
+global placement had not changed since the landing before, and the bench had gained the full-log
+release checks. The 20 minute aim is still not met.

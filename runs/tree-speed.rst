@@ -1,0 +1,71 @@
+Tree, balance and hold trials after the third run
+=================================================
+
+Trials t1 to t4 start from the third full run's databases (`signoff-third <signoff-third.rst>`_,
+commit 6431230) and run the tree stage's sessions and then the flow's global routing, at four
+threads each (t1 at seven), side by side. They stop at global routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - trial
+     - change
+     - result
+   * - t1
+     - hold repair from global-route parasitics for every net, the placement estimate only for the
+       nets that the repair makes or changes; from the run's ``4_3_setup.odb``
+     - clock means at FF the same to 0.1 ps before and after each repair; 8,674 hold buffers in
+       func mode (-61.5 ps before), 5,874 in shift mode (-155.4 ps before), 14,548 in all. The shift
+       count stayed: its cause was clk_reg's balance (signoff-third). Stopped before its global
+       routing ended, once t4 had started.
+   * - t2
+     - t1, and trunk groups of at most four branches within 100 um (16, 8 and 4 trunks for clk_core,
+       clk_div2 and clk_div4 against 8, 4 and 2), from the run's ``3_place.odb``
+     - balance means at SS: clk_core 339, clk_div2 369, clk_div4 327 ps against 323, 377 and 309 ps
+       in the run. The shorter trunk nets gain nothing: the driver's net, now with twice the legs,
+       takes it back. Stopped after the balance.
+   * - t3
+     - t2, and the clocks routed on M6 and M7 only (M6 0.0119 and M7 0.0125 against M5 0.0193
+       ohm/um in the kit's layer table)
+     - global routing in the balance session needed more than 77 extra iterations and dropped the
+       clock rule on clk_core branch nets (GRT-0273): the 17,700 clock pins' wires fill M6 and M7.
+       Stopped in the balance.
+   * - t4
+     - t1, and clk_reg balanced in shift mode on the muxes' scan inputs (``clock_balance::shift``),
+       from the run's ``4_1_cts.odb`` (commit b27dcdd)
+     - shift balance: clk_reg's registers 321 ps against the other trees' 412 ps at SS, four
+       buffers on the scan input of clk_reg's mux. Setup -160.6 to +12.7 ps at SS, 1 slew violation.
+       Hold: 10,185 buffers in func mode (5,384 endpoints, -71.0 ps before), 494 in shift mode (519,
+       -30.5 ps before), 10,679 in all: 2,940 on a scan input, 522 on a macro input, 1,665 on a
+       register's data pin, 5,552 on logic. Global routing: no overflow after 14 extra iterations
+       (M2 51.2%, M3 47.4%), 1,098,763 um, 32 minutes with pin access at four threads.
+
+In trial t4 clk_reg keeps no root buffers in func mode, and the setup repair started from -160.6 ps
+against -88.8 ps in the run; after it the two match (+12.7 and +28.3 ps). Its func-mode hold repair
+took 1,511 more buffers than t1's; a count of the endpoints under zero at FF on the placement
+estimate (before the repair's 10 ps margin) found no path that starts or ends on clk_reg: 997
+clk_core to clk_core, 662 clk_div2 to clk_div4, 315 clk_div4 scan inputs, 269 clk_core scan inputs,
+238 to ``clk_div4_out``, 196 clk_core to clk_div2, and fewer on the others. Why the count rose was not
+traced further.
+
+Clock trees of trial t4 (``scripts/clock_tree.tcl`` at SS with global-route parasitics, on
+``4_cts.odb``)::
+
+    clock        sinks    min     mean    max     skew   limit
+    clk_core     10959    338.0   363.9   397.5   59.5   350   insertion missed
+    clk_div2      5029    351.7   382.8   437.5   85.8   420   insertion and skew missed
+    clk_div4      1612    343.1   365.9   417.3   74.2   420
+    clk_reg        148    141.2   144.6   147.3    6.2     -
+    clk_div4_out     1    417.3                          420
+
+    crossing              paths   skew min   skew max   spread
+    clk_core to clk_div2    825      -25.1       67.7     92.0
+    clk_core to clk_div4     17      -26.1       -7.1     26.4
+    clk_div2 to clk_core    138      -43.2       20.0     58.5
+    clk_div2 to clk_div4    799      -64.6       15.2     84.9
+    clk_div4 to clk_core    115      -21.7       37.4     55.0
+
+Every crossing is within 80 ps. Insertion is not: the minimum-width trunk and branch wires leave the
+far subtrees 60 to 90 ps later than the near ones, and the balance pads the near ones up to them.
+Neither of the two tree changes tried (t2, t3) made the far subtrees faster.
