@@ -48,3 +48,14 @@ there is not known.
 On the landing of commit 6431230 CI passed in 1,782 s. Its log is not kept either; the flow through
 global placement had not changed since the landing before, and the bench had gained the full-log
 release checks. The 20 minute aim is still not met.
+
+The floorplan check sets the tail of CI's flow part, beside sign-off's early run. On the third full
+run's global placement database (``3_3_place_gp.odb``, commit 6431230) it took 9 min 28 s on one
+thread in effect, and sign-off's early run 4 min 3 s, each beside a detailed routing trial. The
+check traced every register's clock pin up its clock net, which before the tree has one net of
+11,000 sinks, and every scan enable through its buffers, once per register. It now traces each
+net once: 14 s on the same database, with the same output line for line.
+It was seen to fail on ``tests/cases/floorplan_bad_scan.tcl``'s database (one chain-0 register on
+clk_div2's gate, another register's scan enable from that register's output): three failures, the
+crossing, the chain's clock and the enable. CI's time after this change has not been measured.
+

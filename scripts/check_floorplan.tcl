@@ -226,6 +226,7 @@ if {[catch {
 
   # Scan: every flop a scan flop on scan_en, eight chains from scan_in to scan_out, one clock root each
   set scan_enable [[$block findBTerm scan_en] getNet]
+  set enable_reached [dict create]
   set flops {}
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -242,25 +243,37 @@ if {[catch {
     lappend flops $inst
     set se_net [[$inst findITerm SE] getNet]
     if {$se_net eq "NULL"} { fail "[$inst getName] has no scan enable"; continue }
-    set source $se_net
     # The enable may pass port and repair buffers on its way from scan_en: the repair chains reach
-    # 30 buffers and more, and the bound only stops a loop.
-    for {set hops 0} {$hops < 500 && $source ne $scan_enable} {incr hops} {
-      set next ""
-      foreach driver [$source getITerms] {
-        if {[$driver isOutputSignal] && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-          set next [[[$driver getInst] findITerm A] getNet]
+    # 30 buffers and more, and the bound only stops a loop. Each enable net is traced once.
+    set se_name [$se_net getName]
+    if {![dict exists $enable_reached $se_name]} {
+      set source $se_net
+      for {set hops 0} {$hops < 500 && $source ne $scan_enable} {incr hops} {
+        set next ""
+        foreach driver [$source getITerms] {
+          if {[$driver isOutputSignal] && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+            set next [[[$driver getInst] findITerm A] getNet]
+          }
         }
+        if {$next eq ""} break
+        set source $next
       }
-      if {$next eq ""} break
-      set source $next
+      dict set enable_reached $se_name [expr {$source eq $scan_enable}]
     }
-    if {$source ne $scan_enable} { fail "[$inst getName] takes its scan enable from [$se_net getName]" }
+    if {![dict get $enable_reached $se_name]} { fail "[$inst getName] takes its scan enable from $se_name" }
   }
 
-  # Clock root of a clock pin, through clock buffers, inverters and gates other than the clock block's
+  # Clock root of a clock pin, through clock buffers, inverters and gates other than the clock block's;
+  # each clock net is traced once
+  set ::clock_roots [dict create]
   proc clock_root {iterm} {
     set net [$iterm getNet]
+    if {$net eq "NULL"} { return "unknown" }
+    set key [$net getName]
+    if {![dict exists $::clock_roots $key]} { dict set ::clock_roots $key [trace_clock_root $net] }
+    return [dict get $::clock_roots $key]
+  }
+  proc trace_clock_root {net} {
     for {set hops 0} {$hops < 50 && $net ne "NULL"} {incr hops} {
       set next ""
       foreach bterm [$net getBTerms] { return [$bterm getName] }
@@ -306,6 +319,7 @@ if {[catch {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set length 0
     set roots {}
+    set root_seen [dict create]
     while {1} {
       set found [expr {$net eq "NULL" ? {} : [next_in_chain $net 0]}]
       if {![llength $found]} { fail "scan chain $chain breaks after $length flops"; break }
@@ -317,8 +331,11 @@ if {[catch {
       incr length
       if {$length > [llength $flops]} { fail "scan chain $chain loops"; break }
       set root [clock_root [$object findITerm CLK]]
-      if {[llength $roots] && $root ni $roots} { fail "scan chain $chain crosses from [lindex $roots 0] to $root at [$object getName]" }
-      lappend roots $root
+      if {[llength $roots] && ![dict exists $root_seen $root]} { fail "scan chain $chain crosses from [lindex $roots 0] to $root at [$object getName]" }
+      if {![dict exists $root_seen $root]} {
+        dict set root_seen $root 1
+        lappend roots $root
+      }
       set net [[$object findITerm QN] getNet]
     }
     incr chained $length
