@@ -129,6 +129,11 @@ proc clock_balance::between {step tolerance} {
   }
   utl::info FLW 152 [format "clk_reg mean %.0f ps, balanced in shift mode" [dict get $means clk_reg]]
   clock_balance_commit
+  dict for {clock pins} [latencies] {
+    if {$clock ni $synchronous} continue
+    utl::info FLW 156 [format "%s mean %.0f ps after the root buffers" $clock \
+      [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}]]
+  }
 }
 
 # The clock driver that a register or macro clock pin hangs from, through the tree's buffers
@@ -151,7 +156,8 @@ proc clock_balance::tree_of {pin} {
 # Shift mode, with every tree on scan_clk: buffers on the scan input of clk_reg's mux, or of the root
 # mux, bring the mean of clk_reg's registers to that of the other trees' registers. The session must
 # time shift mode with the scan_mode case analysis lifted, as hold repair in shift mode does.
-proc clock_balance::shift {step tolerance} {
+# Mean latency in shift mode of clk_reg's registers and of the other trees' registers, with their counts
+proc clock_balance::shift_means {} {
   set reg {}
   set others {}
   dict for {clock pins} [latencies] {
@@ -167,14 +173,26 @@ proc clock_balance::shift {step tolerance} {
   if {![llength $reg] || ![llength $others]} {
     utl::error FLW 154 "Shift balance found [llength $reg] clk_reg and [llength $others] other register clock pins"
   }
-  set reg_mean [expr {[tcl::mathop::+ {*}$reg] / [llength $reg]}]
-  set others_mean [expr {[tcl::mathop::+ {*}$others] / [llength $others]}]
-  set difference [expr {$others_mean - $reg_mean}]
-  set count [expr {max(0, int((abs($difference) - $tolerance) / $step + 0.5))}]
-  set mux [expr {$difference > 0 ? "u_clock_reset.u_reg_mux.u_mux" : "u_clock_reset.u_root_mux.u_mux"}]
-  clock_balance_open
-  for {set i 0} {$i < $count} {incr i} { pad $mux B1 }
-  utl::info FLW 155 [format "shift mode: clk_reg tree mean %.0f ps over %d pins, other trees %.0f ps over %d pins, %d buffers on the scan input of %s" \
-    $reg_mean [llength $reg] $others_mean [llength $others] $count $mux]
-  clock_balance_commit
+  list [expr {[tcl::mathop::+ {*}$reg] / [llength $reg]}] [llength $reg] \
+    [expr {[tcl::mathop::+ {*}$others] / [llength $others]}] [llength $others]
+}
+
+proc clock_balance::shift {step tolerance} {
+  # A pad's delay on the mux input differs from the step, so up to three rounds
+  for {set round 1} {$round <= 3} {incr round} {
+    lassign [shift_means] reg_mean reg_count others_mean others_count
+    set difference [expr {$others_mean - $reg_mean}]
+    set count [expr {max(0, int((abs($difference) - $tolerance) / $step + 0.5))}]
+    set mux [expr {$difference > 0 ? "u_clock_reset.u_reg_mux.u_mux" : "u_clock_reset.u_root_mux.u_mux"}]
+    utl::info FLW 155 [format "shift mode, round %d: clk_reg tree mean %.0f ps over %d pins, other trees %.0f ps over %d pins, %d buffers on the scan input of %s" \
+      $round $reg_mean $reg_count $others_mean $others_count $count $mux]
+    if {!$count} break
+    clock_balance_open
+    for {set i 0} {$i < $count} {incr i} { pad $mux B1 }
+    clock_balance_commit
+  }
+  if {$count} {
+    lassign [shift_means] reg_mean reg_count others_mean others_count
+    utl::info FLW 157 [format "shift mode after three rounds: clk_reg tree mean %.0f ps, other trees %.0f ps" $reg_mean $others_mean]
+  }
 }
