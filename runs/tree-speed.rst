@@ -69,3 +69,10 @@ Clock trees of trial t4 (``scripts/clock_tree.tcl`` at SS with global-route para
 Every crossing is within 80 ps. Insertion is not: the minimum-width trunk and branch wires leave the
 far subtrees 60 to 90 ps later than the near ones, and the balance pads the near ones up to them.
 Neither of the two tree changes tried (t2, t3) made the far subtrees faster.
+
+The shift-mode balance's buffers add about 15.5 ps each at SS, not the 18 ps step, so t4's one
+round left clk_reg's registers at 383 ps against the other trees' 412 ps. Since commit
+3573423 it takes up to three rounds; on the same balanced tree (trial t5, the balance sessions alone)
+the second round added one buffer and the third found 404 against 412 ps. The between-clock balance
+now also prints the means after the root buffers: clk_core 356, clk_div2 377 and clk_div4 363 ps.
+
