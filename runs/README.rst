@@ -237,3 +237,12 @@ fp4 stop at global routing, where setup and hold are read with global-route para
      - 
      - 
      - 
+   * - `tree-speed <tree-speed.rst>`_ t5: commit 3573423, the balance sessions alone
+     - clock balance, shift-mode balance in three rounds
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
