@@ -76,3 +76,24 @@ round left clk_reg's registers at 383 ps against the other trees' 412 ps. Since 
 the second round added one buffer and the third found 404 against 412 ps. The between-clock balance
 now also prints the means after the root buffers: clk_core 356, clk_div2 377 and clk_div4 363 ps.
 
+Detailed routing of trial t4
+----------------------------
+
+Trial t4's globally routed database went on to the flow's detailed routing at seven threads, alone
+on the machine apart from the short trials above, to see whether the clock rule at the minimum width
+routes. Pin access took 20 minutes. The first iteration ended after 59 minutes with 38,319 markers,
+at a 36.1 GB peak, and no rect-only marker on any layer (the second run had 5,585 on M5 at this
+point)::
+
+    Viol/Layer       M1     M2    V2     M3    V3    M4    V4    M5    V5    M6    V6    M7
+    Corner Spacing    0      2     0      0     0     0     0     0     0     0     0     0
+    CutSpcTbl         0      0     0      0   263     0   437     0    86     0    24     0
+    EOL               0   1827     0    317     0   197     0    45     0    11     0     1
+    Metal Spacing    27    711     0   1635     0   215     0   271     0   149     0     2
+    Recheck          30   8008     0   5011     0  1325     0   374     0    83     0     6
+    Short             0   2353    82    466    17   229    63   366    40   172     1     0
+    eolKeepOut        0  11283     0    994     0   934     0   220     0    39     0     3
+
+    iteration   markers   minutes   signoff-full   signoff-second
+    0            38,319        59         40,259           45,156
+
