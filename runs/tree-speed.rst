@@ -95,7 +95,8 @@ point)::
     eolKeepOut        0  11283     0    994     0   934     0   220     0    39     0     3
 
     iteration   markers   minutes   signoff-full   signoff-second
-    0            38,319        59         40,259           45,156    1 (60%)      20,478    53, stopped        5,930           11,297
+    0            38,319        59         40,259           45,156
+    1 (60%)      20,478    53, stopped        5,930           11,297
 
 The second iteration's running count was 28,332 at 30% to 50% and 20,478 at 60%, 53 minutes in, at a
 37.0 GB resident size; the trial was stopped there for the session's end, so whether the router
