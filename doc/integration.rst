@@ -382,8 +382,9 @@ release phase the second edge is the restart, and the figure must be equal after
 ``ts_error_ps`` is the worst difference in a run between ``mac_ts`` and the true gasket time of the
 start block's first bit.
 
-The figures below are from the sign-off bench of the signoff-full run, on the RTL and testbench
-of commit 91134e4. Each run is one RTL simulation.
+The figures below are from sign-off's bench (``signoff run --only bench``) on the RTL and
+testbench of commit 96c988d, with the gated division of the clock unit. Each run is one RTL
+simulation.
 
 .. list-table::
    :header-rows: 1
@@ -396,77 +397,77 @@ of commit 91134e4. Each run is one RTL simulation.
      - ``divider_phase``
      - ``ts_error_ps``
    * - ``workload``
-     - 3,890
+     - 3,920
      - 24.000
      - 1
      - 10
-     - 1.804
+     - 1.807
    * - ``core_reset``
-     - 264
+     - 228
      - 24.000
      - 5
      - 10
-     - 1.806
+     - 1.803
    * - ``reg_reset``
-     - 4,266
+     - 4,041
      - 24.000
      - 8
      - 10
-     - 1.848
+     - 1.812
    * - ``relock_skew``
-     - 3,154
+     - 3,022
      - 24.000
      - 1
      - 10
-     - 1.803
+     - 1.810
    * - ``relock_skew``, 60 ppm, seed 5
-     - 3,035
+     - 3,088
      - 24.000
      - 1
      - 10
-     - 0.812
+     - 0.809
    * - ``errors``
-     - 8,279
+     - 8,297
      - 24.000
      - 1
      - 10
      - 1.806
    * - ``errors``, seed 4, spacing 160, latest lane alone
-     - 9,606
+     - 9,687
      - 24.000
      - 1
      - 10
-     - 2.573
+     - 2.526
    * - ``timestamps``, +100 ppm
-     - 7,359
+     - 6,757
      - 24.000
      - 1
      - 10
-     - 0.948
+     - 1.196
    * - ``timestamps``, -100 ppm, seed 2
-     - 6,593
+     - 5,766
      - 24.000
      - 1
      - 10
-     - 0.722
+     - 0.728
    * - ``timestamps``, seed 3
-     - 7,206
+     - 6,506
      - 24.000
      - 1
      - 10
-     - 1.135
+     - 1.011
    * - ``log``
-     - 5,940
+     - 10,363
      - 24.000
      - 1
      - 10
-     - 1.806
+     - 1.803
    * - ``terminate``
-     - 1,603
+     - 1,650
      - 24.000
      - 1
      - 10
-     - 1.806
+     - 1.809
 
 Every word timed in every run gave 24.000 ns, which is 8 ns from the gasket to the deskew write and
 16 ns from the start of a read pair to the word on the MAC bus, against the specification's limit
@@ -474,10 +475,10 @@ of 36 ns. The resets column counts the releases of ``rst_core_n`` that the bench
 power-on reset included, and every one gave a divider phase of 10. In the ``core_reset`` run two
 more releases are cut short by a new assertion 5 and 15 clk_core cycles later, in the hold at count
 3 and in the wait before the domains leave reset, and those are not measured. The worst timestamp
-error is 2.573 ps, against one UI (9.697 ps). The same run's gate-level simulation of the
-synthesized and of the final netlist (functional, without delays, 12 runs from each of four initial
-states) gave the same latency and divider phase in all 96 runs and timestamp errors from 0.711 to
-2.573 ps.
+error is 2.526 ps, against one UI (9.697 ps). The gate-level simulation of the synthesized and of
+the final netlist (functional, without delays) runs in sign-off's gatesim check, whose figures come
+with the final database's run; on the flop dividers of commit 91134e4 it gave the same latency and
+divider phase in all 96 runs and timestamp errors from 0.711 to 2.573 ps.
 
 A divider phase of 10 means that the restart is clk_core edge 10 counted from the first edge that
 samples the pin high, and so 8 edges after the synchronized release. The three domains leave reset
@@ -489,16 +490,14 @@ a rising edge of ``clk_div4_out``. At a release two or three clk_core cycles aft
 another rising edge falls between the release and the restart, and the restart is then the first
 rising edge that ends an interval longer than 4 ns (see the interface document, Resets).
 
-These simulations count clock cycles and carry no clock-tree delay. The signoff-full run did not
-close timing (setup, hold and the clock insertion delays missed), so the figures describe the
-RTL's cycle counts and not yet a timed netlist.
+These simulations count clock cycles and carry no clock-tree delay, so the figures describe the
+RTL's cycle counts and not a timed netlist.
 
-The clock unit is being changed to gated division. Kit clock gates enabled from the two-bit
-counter will make clk_div2 and clk_div4, clk_core will pass an identical gate held on, and the
-counter will become an ordinary clk_core register, in place of the divider registers and the
-matched delay cell measured here. The counter's sequence and the release counts are meant to stay
-as they are, so the divider phase is meant to stay at 10. The latency, divider phase and timestamp
-error will be measured again on the changed RTL.
+The clock unit makes clk_div2 and clk_div4 by gated division. Kit clock gates enabled from the
+two-bit counter give the divided clocks, clk_core passes an identical gate held on, and the counter
+is an ordinary clk_core register. Against the flop dividers and the matched delay cell of commit
+91134e4, the counter's sequence and the release counts are unchanged, and the latency and the
+divider phase above are the same.
 
 Views
 -----
