@@ -246,3 +246,30 @@ fp4 stop at global routing, where setup and hold are read with global-route para
      - 
      - 
      - 
+   * - `signoff-fourth <signoff-fourth.rst>`_ (stopped): commit 96c988d, clean checkout
+     - detailed routing, first iteration
+     - +14.1 (after the tree stage's setup repair)
+     - 
+     - 11,356 hold buffers
+     - 0
+     - 
+     - 
+     - 
+   * - `clock-wide-rule <clock-wide-rule.rst>`_ t6: wide rule on driver and trunk nets
+     - clock balance (global routing overflow, GRT-0228)
+     - 
+     - 
+     - 
+     - 1 (M6)
+     - 
+     - 
+     - 
+   * - `clock-wide-rule <clock-wide-rule.rst>`_ t7: wide rule on trunk nets, trunk buffers moved
+     - clock tree global routing
+     - 
+     - 
+     - 
+     - 2 (M5, M6)
+     - 
+     - 
+     - 
