@@ -23,7 +23,21 @@ test-function:
 test-model:
 	$(PYTHON) -m model.tests
 
-test-flow: flow-early flow-check
+test-flow: flow-early flow-check power-sources-check
+
+# Sign-off's IR feed points (signoff/palpa_pcs.sources.toml) are generated from the floorplan: the
+# crossings of the parent's M8 straps with this block's M7 supply straps. make power-sources writes
+# the file; the check fails when the committed file is not what the generator writes now.
+POWER_SOURCES = signoff/palpa_pcs.sources.toml
+.PHONY: power-sources power-sources-check
+power-sources: floorplan
+	SOURCES_ODB=$(FLOW_RESULTS)/2_floorplan.odb SOURCES_TOML=$(POWER_SOURCES) \
+	  openroad -no_init -exit scripts/power_sources.tcl
+
+power-sources-check: floorplan
+	SOURCES_ODB=$(FLOW_RESULTS)/2_floorplan.odb SOURCES_TOML=$(FLOW_WORK)/power_sources.toml \
+	  openroad -no_init -exit scripts/power_sources.tcl
+	diff -u $(POWER_SOURCES) $(FLOW_WORK)/power_sources.toml
 
 # SLVT share of the placed cells
 .PHONY: flow-vt

@@ -1,6 +1,6 @@
 # Closing ECO on the routed database, one corner a session
-# Slew, capacitance and setup are repaired at the slow corner and hold at the fast corner, against
-# parasitics extracted from the routed wires. Only new and resized cells move, and only the nets on
+# Slew, capacitance and setup are repaired at the slow corner, hold in shift mode at the slow corner
+# and hold in each mode at the fast corner, against parasitics extracted from the routed wires. Only new and resized cells move, and only the nets on
 # them lose their wires and are routed again. Buffer removal, pin swapping and gate cloning are left
 # out, because they move loads between nets that keep their old wires. Detailed routing takes about
 # 40 GB whatever the change, so only the last session routes; an earlier session leaves its nets with
@@ -44,12 +44,17 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
+# ECO_REPAIR is design (slew, capacitance and setup) or hold
 set skips {-skip_buffer_removal -skip_pin_swap -skip_gate_cloning}
-if {$corner eq "slow"} {
-  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 {*}$skips -verbose
-} else {
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$skips -verbose
+switch $::env(ECO_REPAIR) {
+  design {
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 {*}$skips -verbose
+  }
+  hold {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$skips -verbose
+  }
+  default { utl::error FLW 131 "ECO_REPAIR is $::env(ECO_REPAIR), not design or hold" }
 }
 
 # New and resized cells, and the nets on them
@@ -64,7 +69,7 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
   }
 }
-utl::info FLW 130 "ECO at $corner: [llength $changed] new or resized cells on [dict size $touched] nets"
+utl::info FLW 130 "ECO $::env(ECO_REPAIR) at $corner: [llength $changed] new or resized cells on [dict size $touched] nets"
 
 # Placement of the changed cells only
 foreach inst $changed { $inst setPlacementStatus PLACED }

@@ -91,9 +91,9 @@ reason = "log read pointer held stable before its toggle, and taken when the syn
 
 [[crossing]]
 scheme = "other"
-from = ["u_timestamp_log.hold_count[0]"]
+from = ["u_register_port.reg_ack"]
 to = ["scan_out"]
-reason = "in functional mode scan_out carries a chain's last flop, which nothing samples; the port is timed against clk_core only to bound it"
+reason = "in functional mode scan_out[7] carries the last flop of clk_reg's chain (reg_ack's register), which nothing samples; the port is timed against clk_core only to bound it"
 
 # In shift mode the tester holds both resets inactive, and the synchronizer stages shift as scan flops.
 [[crossing]]
