@@ -31,11 +31,12 @@ proc clock_balance::latencies {} {
   return $result
 }
 
-# Mean sink latency under each tree buffer of one level, as a dict of buffer name -> mean
+# Mean and latest sink latency under each tree buffer of one level, as a dict of buffer name -> {mean latest}
 proc clock_balance::level_means {pins level} {
   set block [ord::get_db_block]
   set sums [dict create]
   set counts [dict create]
+  set latest [dict create]
   dict for {pin latency} $pins {
     # Output ports (clk_div4_out) have no instance pin
     set db_pin [sta::sta_to_db_pin $pin]
@@ -45,10 +46,15 @@ proc clock_balance::level_means {pins level} {
       set driver ""
       foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
       if {$driver eq ""} break
-      if {[string match clock_${level}_* [$driver getName]]} {
-        dict incr counts [$driver getName]
-        if {![dict exists $sums [$driver getName]]} { dict set sums [$driver getName] 0.0 }
-        dict set sums [$driver getName] [expr {[dict get $sums [$driver getName]] + $latency}]
+      set name [$driver getName]
+      if {[string match clock_${level}_* $name]} {
+        dict incr counts $name
+        if {![dict exists $sums $name]} {
+          dict set sums $name 0.0
+          dict set latest $name $latency
+        }
+        dict set sums $name [expr {[dict get $sums $name] + $latency}]
+        dict set latest $name [expr {max([dict get $latest $name], $latency)}]
         break
       }
       set input [$driver findITerm A]
@@ -57,7 +63,9 @@ proc clock_balance::level_means {pins level} {
     }
   }
   set means [dict create]
-  dict for {name sum} $sums { dict set means $name [expr {$sum / [dict get $counts $name]}] }
+  dict for {name sum} $sums {
+    dict set means $name [list [expr {$sum / [dict get $counts $name]}] [dict get $latest $name]]
+  }
   return $means
 }
 
@@ -91,21 +99,31 @@ proc clock_balance::within {step tolerance leaf_tolerance} {
     set latencies [latencies]
     clock_balance_open
     foreach clock $synchronous {
-      set means [level_means [dict get $latencies $clock] $level]
-      if {![dict size $means]} { utl::error FLW 150 "No $level buffers found for $clock" }
+      set stats [level_means [dict get $latencies $clock] $level]
+      if {![dict size $stats]} { utl::error FLW 150 "No $level buffers found for $clock" }
       # The target is a high percentile rather than the latest subtree, so that a few slow subtrees do
       # not pull the whole clock later; what stays above it counts against the skew limit.
-      set sorted [lsort -real [dict values $means]]
+      set sorted [lsort -real [lmap stat [dict values $stats] { lindex $stat 0 }]]
       set target [lindex $sorted [expr {min([llength $sorted] - 1, int([llength $sorted] * $::env(CLOCK_TARGET_PERCENTILE) / 100.0))}]]
+      # A subtree is padded only as far as its own latest pin stays at or below the clock's latest pin:
+      # padded by its mean alone, a subtree with a wide spread set the clock's insertion (signoff-fifth).
+      set clock_latest [tcl::mathfunc::max {*}[lmap stat [dict values $stats] { lindex $stat 1 }]]
       set slack [expr {$level eq "leaf" ? $leaf_tolerance : $tolerance}]
       set padded 0
-      dict for {name mean} $means {
+      set capped 0
+      dict for {name stat} $stats {
+        lassign $stat mean latest
         set count [expr {max(0, int(($target - $slack - $mean) / $step + 0.5))}]
+        set room [expr {max(0, int(($clock_latest - $latest) / $step))}]
+        if {$room < $count} {
+          set count $room
+          incr capped
+        }
         for {set i 0} {$i < $count} {incr i} { pad $name }
         incr padded $count
       }
-      utl::info FLW 151 [format "%s %s level: target %.0f ps, latest mean %.0f ps, earliest %.0f ps, %d buffers added" \
-        $clock $level $target [lindex $sorted end] [lindex $sorted 0] $padded]
+      utl::info FLW 151 [format "%s %s level: target %.0f ps, latest mean %.0f ps, earliest %.0f ps, latest pin %.0f ps, %d buffers added, %d subtrees held by their latest pin" \
+        $clock $level $target [lindex $sorted end] [lindex $sorted 0] $clock_latest $padded $capped]
     }
     clock_balance_commit
   }

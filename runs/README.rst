@@ -273,3 +273,12 @@ fp4 stop at global routing, where setup and hold are read with global-route para
      - 
      - 
      - 
+   * - `signoff-fifth <signoff-fifth.rst>`_ (SIGNOFF FAIL): commit df32213, clean checkout, empty build
+     - sign-off
+     - +6.7 (SS, extracted)
+     - 0
+     - -28.8 (SS, shift mode; 20 endpoints)
+     - 0
+     - 0
+     - 123,511
+     - 16,693 cells, 6,086 macros
