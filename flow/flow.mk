@@ -70,17 +70,18 @@ $(eval $(call flow_stage,cts,place,$(FLOW_CTS_INPUTS),$(FLOW_ORFS) do-cts \
   && $(FLOW_GRT_REPAIR) GRT_STEP=hold $(FLOW_SHIFT) GRT_FROM=4_4_hold_func GRT_TO=4_cts RUN_LOG_NAME_STEM=4_5_hold_shift,4_cts.odb))
 $(eval $(call flow_stage,route,cts,$(FLOW_ROUTE_INPUTS),$(FLOW_ORFS) do-5_1_grt do-5_2_route \
   && cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_unrepaired.odb,5_2_route_unrepaired.odb))
-# The closing ECO on the routed database, in two parts. With FLOW_ECO=1, the default, buffering and
-# sizing for slew, capacitance and setup at the slow corner, hold in shift mode at the slow corner
-# (sign-off found shift-mode hold misses there that the fast corner does not show,
-# runs/signoff-fifth.rst), then hold at the fast corner in each mode, the last session routing every touched net. Its
-# detailed routing loads the whole design (trial eco1, on an older database with 25,030 hold buffers,
-# did not fit the machine's 48 GB); FLOW_ECO=0 leaves it out. Then, always, threshold-voltage swaps
-# (eco_vt.tcl), which keep every wire: extraction with the hold room at the fast corner in each mode,
-# setup at the slow corner, hold at the fast and then the typical corner in each mode, and a last check
-# of setup at the slow corner that writes the database for fill.
+# The closing ECO on the routed database, in two parts. With FLOW_ECO=1, buffering and sizing for
+# slew, capacitance and setup at the slow corner, hold in shift mode at the slow corner (sign-off found
+# shift-mode hold misses there that the fast corner does not show, runs/signoff-fifth.rst), then hold at
+# the fast corner in each mode, the last session routing every touched net. That routing runs out of
+# memory: in a new session detailed_route took up every net again (1.5 million markers at 30% of its
+# first iteration, 47.7 GB, killed; runs/signoff-sixth.rst, and trial eco1 before it), so
+# it is left out by default. Then, always, threshold-voltage swaps (eco_vt.tcl), which keep every wire:
+# extraction with the hold room at the fast corner in each mode, setup at the slow corner, hold at the
+# fast and then the typical corner in each mode, and a last check of setup at the slow corner that
+# writes the database for fill.
 # A change of FLOW_ECO needs rm build/flow/stamps/eco.*.
-FLOW_ECO ?= 1
+FLOW_ECO ?= 0
 FLOW_ECO_RUN = $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl
 FLOW_ECO_STEPS = $(FLOW_ECO_RUN) ECO_CORNER=slow ECO_REPAIR=design ECO_ROUTE=0 ECO_SDC=$(FLOW_ROOT)/constraints/func.sdc ECO_LIFT_SCAN_MODE=0 \
     ECO_FROM=5_2_route_unrepaired ECO_TO=5_2_eco_setup RUN_LOG_NAME_STEM=5_2_eco_setup \
