@@ -282,3 +282,21 @@ fp4 stop at global routing, where setup and hold are read with global-route para
      - 0
      - 123,511
      - 16,693 cells, 6,086 macros
+   * - `signoff-sixth <signoff-sixth.rst>`_ (failed): commit adc0c15, stages to routing from the cache
+     - closing ECO, detailed routing killed out of memory
+     - 
+     - 
+     - 448 ECO hold buffers (not routed)
+     - 
+     - 
+     - 
+     - 
+   * - `clock-balance <clock-balance.rst>`_ tb: balance held by each subtree's latest pin
+     - clock balance
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
