@@ -128,15 +128,16 @@ Clock trees on the final database with extracted parasitics (``scripts/clock_tre
     FF      clk_div2    212.2  235.9  278.5  66.3   420
     FF      clk_div4    215.8  237.9  267.1  51.3   420
 
-    crossing skew (spread, ps)   SS     FF
-    clk_core to clk_div2         79.5   68.0
-    clk_core to clk_div4         19.0   12.5
-    clk_div2 to clk_core         55.2   62.8
-    clk_div2 to clk_div4         72.8   56.3
-    clk_div4 to clk_core         52.1   64.5
+    crossing skew, ps: worst path's      SS                  FF
+    clock skew, lowest and highest       low    high         low    high
+    clk_core to clk_div2                 -50.0  61.5         -57.4  47.5
+    clk_core to clk_div4                  -8.7  13.1         -12.2   1.5
+    clk_div2 to clk_core                 -45.1  44.8         -30.2  52.2
+    clk_div2 to clk_div4                 -48.8  22.3         -42.2  30.9
+    clk_div4 to clk_core                 -22.6  33.6         -22.9  45.4
 
 Every crossing is within 80 ps at both corners; at SS clk_core's insertion is 21.6 ps over its
-limit and clk_div2's skew 2.0 ps over. With global-route parasitics on the routed-to-be database
+limit and clk_div2's skew 2.0 ps over. With global-route parasitics on the globally routed database
 (``5_1_grt.odb``) the same script read 394.1, 445.7 and 416.4 ps and skews 71.2, 101.3 and 77.8 ps:
 global routing's estimate came 22 to 49 ps above extraction. The latest clk_core register at global
 routing hung from ``clock_trunk_core_1`` behind four balance pads (82 ps), and clk_core's two root
