@@ -316,6 +316,10 @@ Checks seen to fail
      - a copy of the RTL whose overflow count wraps at 512
    * - shift mode with ``scan_clk`` low
      - mutant 15 of the draw on commit 1780778: every run fails with 24 rises of ``clk_div4_out``
+   * - IR feed points current (``make power-sources-check``)
+     - the feed-point file generated before the notch's corridors (commit e2a7674), checked on the
+       floorplan of commit df32213: fails with one VDD and two VSS points that no M7 strap reaches
+       any more (runs/signoff-fifth.rst); passes on the regenerated file
    * - rising-edge sampling
      - a copy of the bench in which the monitor sees ``clk_div4_out`` 0.38 ns late and the MAC bus
        0.55, 1.5 or 2.2 ns late (timestamps run, seed 3): every case passes, while the earlier
