@@ -73,10 +73,9 @@ $(eval $(call flow_stage,route,cts,$(FLOW_ROUTE_INPUTS),$(FLOW_ORFS) do-5_1_grt 
 # The closing ECO on the routed database, in two parts. With FLOW_ECO=1, buffering and sizing for
 # slew, capacitance and setup at the slow corner, hold in shift mode at the slow corner (sign-off found
 # shift-mode hold misses there that the fast corner does not show, runs/signoff-fifth.rst), then hold at
-# the fast corner in each mode, the last session routing every touched net. That routing runs out of
-# memory: in a new session detailed_route took up every net again (1.5 million markers at 30% of its
-# first iteration, 47.7 GB, killed; runs/signoff-sixth.rst, and trial eco1 before it), so
-# it is left out by default. Then, always, threshold-voltage swaps (eco_vt.tcl), which keep every wire:
+# the fast corner in each mode, the last session routing every touched net. That routing ran out of
+# memory (1.5 million markers at 30% of its first iteration, 47.7 GB, killed; runs/signoff-sixth.rst,
+# and trial eco1 before it), so it is left out by default. Then, always, threshold-voltage swaps (eco_vt.tcl), which keep every wire:
 # extraction with the hold room at the fast corner in each mode, setup at the slow corner, hold at the
 # fast and then the typical corner in each mode, and a last check of setup at the slow corner that
 # writes the database for fill.

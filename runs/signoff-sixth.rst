@@ -47,13 +47,26 @@ iteration then took up the whole design::
     Out of memory: Killed process 19982 (openroad.bin) total-vm:49096204kB, anon-rss:47684268kB
 
 The machine held nothing else of size at that moment (a second flow was in its floorplan stage, its
-process under 1 GB).
-In a new session, ``detailed_route`` does not keep the routed nets that it is given with wires: it
-routes every net again over the existing wires, which gives the 1.5 million markers and the memory of
-a full routing on top of the loaded wires. Trial eco1 on the first full run's database failed the
-same way. The flow's own antenna repair routes again inside the session that routed first, where
-the router's state is kept; a closing ECO that repairs after extraction in that same session was not
-tried.
+process under 1 GB). Trial eco1 on the first full run's database failed the same way.
+
+Cause, from a reading of OpenROAD's router and global router sources (the stored public version,
+which may differ from the installed 26Q2 build) and a test on the flow's example design (gcd, two
+threads):
+
+- The router keeps nets that arrive with wires and routes only nets without them in its first three
+  iterations, but a net with neither wires nor guides is never routed.
+- ``global_route -start_incremental`` records netlist edits made after it. ``eco.tcl`` calls it after
+  the repair, so no net was marked dirty (on gcd: ``GRT-0014 Routed nets: 0``), the new nets got no
+  guides, and ``Net ... is not routed`` followed. With ``-start_incremental`` before the repair, the
+  two changed nets of the gcd test were routed and the design came out fully routed.
+- Track assignment and the router still visit every routing tile, so the memory does not shrink
+  with the change: 961 MB against 979 MB for the full routing of gcd. On this design the ECO session
+  held 26.7 GB at 10% of its first iteration against 15.6 GB in the flow's own routing.
+
+Where the 1.5 million markers came from is not settled; on gcd a reload alone gave 4 spacing markers
+on a clock net under a non-default rule, and this design's trunk nets carry one. The order of the
+incremental calls is the fix to make first; whether the routing then fits the machine, with fewer
+threads or stopped after the third iteration, was not tried.
 
 Outcome
 -------
