@@ -885,13 +885,15 @@ about 333 ps of nominal insertion for clk_core, and 420 ps into 400 ps for the d
 
 That leaves about 80 ps below the 333 ps target for the trees' real loads and their balance. Every
 crossing sink, the MAC output registers included, is targeted at one insertion, and the three
-clocks' means are brought together at their roots after the trees are built. In ``shift``, where
-every tree carries scan_clk, clk_reg's registers are brought to the other trees' mean by buffers on
-the scan input of clk_reg's mux, which delay scan_clk alone; the functional clk_reg keeps its short
-tree. The trunk and branch wires keep the kit's minimum width under a rule of twice the spacing, since
-the next legal width is five times the minimum, and so they take more than the estimate above: with
-global-route parasitics the built trees read 363.9 ps mean and 397.5 ps latest on clk_core and
-437.5 ps latest on clk_div2 at SS (runs/tree-speed.rst, trial t4), over their limits. Only the
+clocks' means are brought together at their roots after the trees are built. Within each clock the
+trunk, branch and leaf subtrees are padded level by level toward the 90th percentile of their
+level's means, but a subtree is padded only as far as its own latest pin stays at or below the
+clock's latest pin, because a subtree with a wide spread, padded by its mean, sets the insertion. In
+``shift``, where every tree carries scan_clk, clk_reg's registers are brought to the other trees'
+mean by buffers on the scan input of clk_reg's mux, which delay scan_clk alone; the functional
+clk_reg keeps its short tree. The trunk and branch wires keep the kit's minimum width under a rule
+of twice the spacing, since the next legal width is five times the minimum and global routing does
+not close on it (runs/clock-wide-rule.rst), and so they take more than the estimate above. Only the
 ``clk_div4_out`` pin may run later, within its limit. The project's scripts measure insertion per
 clock, skew within each domain and skew on every crossing, and list each clock's stages with the late
 derate.
