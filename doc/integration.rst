@@ -186,15 +186,17 @@ Power
 The supply pins are the block's vertical M7 straps, 0.288 um wide: 50 for VDD at x = 3.936 + 5.4k
 um and 50 for VSS at x = 3.552 + 5.4k um. West of the notch they run the L's full height, east of it
 to the notch's south edge. The IR analysis assumed the parent's horizontal M8 straps at a pitch of
-20 um per net, VDD at y = 5 + 20k um and VSS at y = 15 + 20k um, and fed the block at their 390 VDD
-and 367 VSS crossings with its M7 straps (``scripts/power_sources.tcl``). With 2 mW a deskew macro
-and 3 mW a log macro, the drop is 1.80% on VDD and 1.79% on VSS (12.6 and 12.5 mV) against this
-level's share of 2.5% (sign-off). A parent with another M8 pitch or feed must run the analysis again,
-and its own drop adds to the block's.
+20 um per net, VDD at y = 5 + 20k um and VSS at y = 15 + 20k um, and fed the block at their 389 VDD
+and 365 VSS crossings with its M7 straps (``scripts/power_sources.tcl``, checked against the
+floorplan by ``make power-sources-check``). With 2 mW a deskew macro and 3 mW a log macro, the drop
+in the signoff-seventh run (commit 6999346) is 3.27% on VDD (22.9 mV, on the cell row along the
+notch's south edge near the east side), over this level's share of 2.5%, and 1.79% on VSS (12.5 mV).
+The VDD miss is open. A parent with another M8 pitch or feed must run the analysis again, and its
+own drop adds to the block's.
 
-Power on the sustained workload at TT is 179.7 mW, 131.0 mW of it in the macros and 19.5 mW in the
-clock network, with 3.1 mW of leakage (sign-off). The macro share is an estimate, since it rests on
-the typical-only SRAM views.
+Power on the sustained workload at TT is 173.3 mW, 131.0 mW of it in the macros and 13.7 mW in the
+clock network, with 3.0 mW of leakage (sign-off, signoff-seventh run). The macro share is an
+estimate, since it rests on the typical-only SRAM views.
 
 Reset behaviour of each domain alone
 ------------------------------------

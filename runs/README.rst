@@ -6,7 +6,7 @@ OCV, 10% on the typical-only macros and the specification's uncertainty, with id
 the clock tree. Every figure that rests on the SRAM macros' typical-only views is an estimate.
 The RTL freeze and its area figures are recorded in `rtl-freeze <rtl-freeze.rst>`_. Trials fp1 to
 fp4 stop at global routing, where setup and hold are read with global-route parasitics.
-``signoff.csv`` holds the figures that sign-off recorded in the signoff-full run (``--record``).
+``signoff.csv`` holds the figures that sign-off recorded in the signoff-seventh run (``--record``).
 
 .. list-table::
    :header-rows: 1
@@ -300,3 +300,12 @@ fp4 stop at global routing, where setup and hold are read with global-route para
      - 
      - 
      - 
+   * - `signoff-seventh <signoff-seventh.rst>`_ (SIGNOFF FAIL): commit 6999346, clean checkout, empty build
+     - sign-off
+     - +8.8 (SS, extracted)
+     - 0
+     - -11.7 (FF, shift mode; func met)
+     - 0
+     - 0
+     - 122,665
+     - 16,626 cells, 6,086 macros
