@@ -16,5 +16,10 @@ export ECO_VT_SETUP_MARGIN = 2
 export ECO_VT_HOLD_MARGIN  = 2
 export ECO_VT_ROOM         = 20
 export ECO_VT_ROOM_STEP    = 8
+# Clock balance by threshold ahead of the swaps for timing: the clocks it looks at, and the skew it
+# brings each to, at the fast and then the slow corner. The project's clock tree check allows 80 ps
+# on the final extraction; the 5 ps kept back cover the finish stage's extraction.
+export ECO_VT_CLOCKS       = clk_core clk_div2 clk_div4
+export ECO_VT_CLOCK_SKEW   = 75
 # Sign-off holds hold at the typical corner too, which only this ECO reads.
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

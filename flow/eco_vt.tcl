@@ -4,6 +4,10 @@
 # the fast corner has hold room, hold misses at the fast corner take slower twins where the slow corner
 # has setup room, and a last session at the slow corner takes back any hold swap that a setup path
 # needs. The swaps of earlier sessions are read from a list and applied first.
+# Ahead of all these, the clock step brings each clock's skew within ECO_VT_CLOCK_SKEW by slower twins
+# of tree buffers, first at the fast and then at the slow corner. The flow runs it twice: on the first
+# routing before the buffering ECO (work folder ECO_VT_WORK=eco_clock), whose hold repair then sees the
+# balanced trees, and again here on the ECO's routing, for what that routing moved.
 
 set step   $::env(ECO_VT_STEP)
 set corner $::env(ECO_VT_CORNER)
@@ -18,7 +22,7 @@ set_propagated_clock [all_clocks]
 if {$mode eq "shift"} { unset_case_analysis [get_ports scan_mode] }
 
 # Parasitics extracted once from the routed wires
-set work $::env(RESULTS_DIR)/eco_vt
+set work $::env(RESULTS_DIR)/[expr {[info exists ::env(ECO_VT_WORK)] ? $::env(ECO_VT_WORK) : "eco_vt"}]
 set spef $work/routed.spef
 if {$step eq "extract"} {
   file delete -force $work
@@ -177,8 +181,95 @@ proc write_swaps {} {
   file rename -force $::swaps_file.new $::swaps_file
 }
 
+# Clock balance by threshold, on the extracted parasitics of the session's corner. The first routing
+# and the ECO's routing move a divided clock's subtrees apart by tens of ps from the global-route
+# parasitics that the tree stage balanced on (runs/signoff-ninth.rst: clk_div2 83.4 ps at SS and 95.3
+# at FF against 80). While a clock's skew is over ECO_VT_CLOCK_SKEW, the tree buffer nearest the root
+# above its earliest register whose subtree stays under the latest register takes its slower twin; a
+# swap that makes the clock's latest register later, or does not make the earliest one later, is
+# taken back. Buffers only: the clock gates and the muxes keep their masters.
+proc clock_latencies {clock} {
+  set result [dict create]
+  set found [::clock_arrival::latencies]
+  if {![dict exists $found $clock]} { utl::error FLW 145 "eco_vt: $clock reaches no register" }
+  dict for {pin corners} [dict get $found $clock] {
+    set name [get_full_name $pin]
+    # Clocked at the root ahead of the tree, as in scripts/clock_tree.tcl
+    if {[regexp {^u_clock_reset\.u_(core_enable|div[24]_register)\.} $name]} continue
+    dict set result $name [expr {1e12 * [lindex [dict values $corners] 0]}]
+  }
+  return $result
+}
+
+# Tree buffers from a sink's driver up to the first cell that is not a buffer
+proc clock_chain {pin_name} {
+  set chain {}
+  set db_pin [sta::sta_to_db_pin [get_pins $pin_name]]
+  if {$db_pin eq "NULL"} { return $chain }
+  set net [$db_pin getNet]
+  for {set hops 0} {$hops < 20 && $net ne "NULL"} {incr hops} {
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    lappend chain [$driver getName]
+    set net [[$driver findITerm A] getNet]
+  }
+  return $chain
+}
+
+proc clock_balance {clock target} {
+  upvar swaps swaps
+  set latency [clock_latencies $clock]
+  set under [dict create]
+  dict for {sink value} $latency {
+    foreach buffer [clock_chain $sink] { dict lappend under $buffer $sink }
+  }
+  set failed [dict create]
+  set count 0
+  set values [dict values $latency]
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  puts [format "eco_vt clock %s at %s: %.1f to %.1f ps, skew %.1f" $clock $::corner $low $high [expr {$high - $low}]]
+  while {$high - $low > $target} {
+    set earliest [lindex [lsort -stride 2 -index 1 -real $latency] 0]
+    set accepted 0
+    foreach buffer [lreverse [clock_chain $earliest]] {
+      if {[dict exists $failed $buffer]} continue
+      set before [master_of $buffer]
+      set after [twin $before slower]
+      if {$after eq ""} continue
+      set subtree_high [tcl::mathfunc::max {*}[lmap sink [dict get $under $buffer] {dict get $latency $sink}]]
+      if {$subtree_high >= $high - 1.0} continue
+      replace_cell $buffer $after
+      set trial [clock_latencies $clock]
+      set trial_values [dict values $trial]
+      set trial_high [tcl::mathfunc::max {*}$trial_values]
+      if {$trial_high > $high + 0.05 || [dict get $trial $earliest] <= [dict get $latency $earliest] + 0.05} {
+        replace_cell $buffer $before
+        dict set failed $buffer 1
+        continue
+      }
+      lappend swaps [list $buffer $before $after clock]
+      set latency $trial
+      set low [tcl::mathfunc::min {*}$trial_values]
+      set high $trial_high
+      incr count
+      set accepted 1
+      break
+    }
+    if {!$accepted} break
+  }
+  utl::info FLW 146 [format "eco_vt: clock %s at %s, %d swaps, skew %.1f ps (%.1f to %.1f), target %.1f" \
+    $clock $::corner $count [expr {$high - $low}] $low $high $target]
+}
+
 # Steps
 switch $step {
+  clock {
+    foreach clock $::env(ECO_VT_CLOCKS) { clock_balance $clock $::env(ECO_VT_CLOCK_SKEW) }
+    write_swaps
+    write_db $::env(RESULTS_DIR)/$::env(ECO_VT_TO).odb
+  }
   extract -
   hold_room {
     write_room $work/hold_room_$mode.txt min

@@ -70,24 +70,35 @@ $(eval $(call flow_stage,cts,place,$(FLOW_CTS_INPUTS),$(FLOW_ORFS) do-cts \
   && $(FLOW_GRT_REPAIR) GRT_STEP=hold $(FLOW_SHIFT) GRT_FROM=4_4_hold_func GRT_TO=4_cts RUN_LOG_NAME_STEM=4_5_hold_shift,4_cts.odb))
 $(eval $(call flow_stage,route,cts,$(FLOW_ROUTE_INPUTS),$(FLOW_ORFS) do-5_1_grt do-5_2_route \
   && cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_unrepaired.odb,5_2_route_unrepaired.odb))
-# The closing ECO on the routed database, in two parts. With FLOW_ECO=1, buffering and sizing for
-# slew, capacitance and setup at the slow corner, hold in shift mode at the slow corner (sign-off found
-# shift-mode hold misses there that the fast corner does not show, runs/signoff-fifth.rst), then hold at
+# The closing ECO on the routed database, in two parts. With FLOW_ECO=1, the clock trees balanced by
+# threshold swaps of their buffers on the first routing's extracted parasitics (eco_vt.tcl's clock
+# step), buffering and sizing for
+# slew, capacitance and setup at the slow corner, hold at the slow corner in shift mode (sign-off found
+# shift-mode hold misses there that the fast corner does not show, runs/signoff-fifth.rst) and in the
+# functional mode, then hold at
 # the fast corner in each mode, each session routing its changed nets globally, and then the whole
 # design routed again in detail along its guides (eco_route.tcl). Then, always, threshold-voltage swaps (eco_vt.tcl), which keep every wire:
-# extraction with the hold room at the fast corner in each mode, setup at the slow corner, hold at the
-# fast and then the typical corner in each mode, and a last check of setup at the slow corner that
+# extraction, the clock balance again at the fast and the slow corner, the hold room at the fast corner
+# in each mode, setup at the slow corner, hold at the fast, the slow and then the typical corner in each
+# mode, and a last check of setup at the slow corner that
 # writes the database for fill.
 # A change of FLOW_ECO needs rm build/flow/stamps/eco.*.
 FLOW_ECO ?= 1
 FLOW_ECO_RUN = $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl
 FLOW_ECO_ROUTE_RUN = $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl
-FLOW_ECO_STEPS = $(FLOW_ECO_RUN) ECO_CORNER=slow ECO_REPAIR=design ECO_SDC=$(FLOW_ROOT)/constraints/func.sdc ECO_LIFT_SCAN_MODE=0 \
-    ECO_FROM=5_2_route_unrepaired ECO_TO=5_2_eco_setup RUN_LOG_NAME_STEM=5_2_eco_setup \
+FLOW_ECO_CLOCK_RUN = $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_vt.tcl ECO_VT_FROM=5_2_route_unrepaired \
+  ECO_VT_TO=5_2_route_clocked ECO_VT_WORK=eco_clock ECO_VT_MODE=func
+FLOW_ECO_STEPS = $(FLOW_ECO_CLOCK_RUN) ECO_VT_STEP=extract ECO_VT_CORNER=fast RUN_LOG_NAME_STEM=5_2_eco_clock_extract \
+  && $(FLOW_ECO_CLOCK_RUN) ECO_VT_STEP=clock ECO_VT_CORNER=fast RUN_LOG_NAME_STEM=5_2_eco_clock_fast \
+  && $(FLOW_ECO_CLOCK_RUN) ECO_VT_STEP=clock ECO_VT_CORNER=slow RUN_LOG_NAME_STEM=5_2_eco_clock_slow \
+  && $(FLOW_ECO_RUN) ECO_CORNER=slow ECO_REPAIR=design ECO_SDC=$(FLOW_ROOT)/constraints/func.sdc ECO_LIFT_SCAN_MODE=0 \
+    ECO_FROM=5_2_route_clocked ECO_TO=5_2_eco_setup RUN_LOG_NAME_STEM=5_2_eco_setup \
   && $(FLOW_ECO_RUN) ECO_CORNER=slow ECO_REPAIR=hold ECO_SDC=$(FLOW_ROOT)/constraints/shift.sdc ECO_LIFT_SCAN_MODE=1 \
     ECO_FROM=5_2_eco_setup ECO_TO=5_2_eco_hold_shift_slow RUN_LOG_NAME_STEM=5_2_eco_hold_shift_slow \
+  && $(FLOW_ECO_RUN) ECO_CORNER=slow ECO_REPAIR=hold ECO_SDC=$(FLOW_ROOT)/constraints/func.sdc ECO_LIFT_SCAN_MODE=0 \
+    ECO_FROM=5_2_eco_hold_shift_slow ECO_TO=5_2_eco_hold_func_slow RUN_LOG_NAME_STEM=5_2_eco_hold_func_slow \
   && $(FLOW_ECO_RUN) ECO_CORNER=fast ECO_REPAIR=hold ECO_SDC=$(FLOW_ROOT)/constraints/func.sdc ECO_LIFT_SCAN_MODE=0 \
-    ECO_FROM=5_2_eco_hold_shift_slow ECO_TO=5_2_eco_hold_func RUN_LOG_NAME_STEM=5_2_eco_hold_func \
+    ECO_FROM=5_2_eco_hold_func_slow ECO_TO=5_2_eco_hold_func RUN_LOG_NAME_STEM=5_2_eco_hold_func \
   && $(FLOW_ECO_RUN) ECO_CORNER=fast ECO_REPAIR=hold ECO_SDC=$(FLOW_ROOT)/constraints/shift.sdc ECO_LIFT_SCAN_MODE=1 \
     ECO_FROM=5_2_eco_hold_func ECO_TO=5_2_eco_repaired RUN_LOG_NAME_STEM=5_2_eco_hold_shift \
   && $(FLOW_ECO_ROUTE_RUN) ECO_ROUTE_STEP=unroute ECO_ROUTE_FROM=5_2_eco_repaired RUN_LOG_NAME_STEM=5_2_eco_unroute \
@@ -96,10 +107,15 @@ FLOW_ECO_STEPS = $(FLOW_ECO_RUN) ECO_CORNER=slow ECO_REPAIR=design ECO_SDC=$(FLO
 FLOW_ECO_SKIP = cp $(FLOW_RESULTS)/5_2_route_unrepaired.odb $(FLOW_RESULTS)/5_2_eco_routed.odb
 FLOW_ECO_VT_RUN = $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_vt.tcl ECO_VT_FROM=5_2_eco_routed ECO_VT_TO=5_2_route
 FLOW_ECO_VT_STEPS = $(FLOW_ECO_VT_RUN) ECO_VT_STEP=extract ECO_VT_CORNER=fast ECO_VT_MODE=func RUN_LOG_NAME_STEM=5_2_eco_vt_extract \
+  && $(FLOW_ECO_VT_RUN) ECO_VT_STEP=clock ECO_VT_CORNER=fast ECO_VT_MODE=func RUN_LOG_NAME_STEM=5_2_eco_vt_clock_fast \
+  && $(FLOW_ECO_VT_RUN) ECO_VT_STEP=clock ECO_VT_CORNER=slow ECO_VT_MODE=func RUN_LOG_NAME_STEM=5_2_eco_vt_clock_slow \
+  && $(FLOW_ECO_VT_RUN) ECO_VT_STEP=hold_room ECO_VT_CORNER=fast ECO_VT_MODE=func RUN_LOG_NAME_STEM=5_2_eco_vt_room_func \
   && $(FLOW_ECO_VT_RUN) ECO_VT_STEP=hold_room ECO_VT_CORNER=fast ECO_VT_MODE=shift RUN_LOG_NAME_STEM=5_2_eco_vt_room \
   && $(FLOW_ECO_VT_RUN) ECO_VT_STEP=setup ECO_VT_CORNER=slow ECO_VT_MODE=func RUN_LOG_NAME_STEM=5_2_eco_vt_setup \
   && $(FLOW_ECO_VT_RUN) ECO_VT_STEP=hold ECO_VT_CORNER=fast ECO_VT_MODE=func RUN_LOG_NAME_STEM=5_2_eco_vt_hold_func \
   && $(FLOW_ECO_VT_RUN) ECO_VT_STEP=hold ECO_VT_CORNER=fast ECO_VT_MODE=shift RUN_LOG_NAME_STEM=5_2_eco_vt_hold_shift \
+  && $(FLOW_ECO_VT_RUN) ECO_VT_STEP=hold ECO_VT_CORNER=slow ECO_VT_MODE=func RUN_LOG_NAME_STEM=5_2_eco_vt_hold_func_ss \
+  && $(FLOW_ECO_VT_RUN) ECO_VT_STEP=hold ECO_VT_CORNER=slow ECO_VT_MODE=shift RUN_LOG_NAME_STEM=5_2_eco_vt_hold_shift_ss \
   && $(FLOW_ECO_VT_RUN) ECO_VT_STEP=hold ECO_VT_CORNER=typical ECO_VT_MODE=func RUN_LOG_NAME_STEM=5_2_eco_vt_hold_func_tt \
   && $(FLOW_ECO_VT_RUN) ECO_VT_STEP=hold ECO_VT_CORNER=typical ECO_VT_MODE=shift RUN_LOG_NAME_STEM=5_2_eco_vt_hold_shift_tt \
   && $(FLOW_ECO_VT_RUN) ECO_VT_STEP=verify ECO_VT_CORNER=slow ECO_VT_MODE=func RUN_LOG_NAME_STEM=5_2_eco_vt_verify
