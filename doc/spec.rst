@@ -907,6 +907,20 @@ not close on it (runs/clock-wide-rule.rst), and so they take more than the estim
 clock, skew within each domain and skew on every crossing, and list each clock's stages with the late
 derate.
 
+The balance above rests on global-route parasitics, and detailed routing moves subtrees apart by
+tens of ps: in run signoff-ninth the east subtrees of clk_div2 came 32 ps later and a central group
+22 ps earlier than their global-route figures, and clk_div2's skew rose to 83.4 ps at SS and 95.3 ps
+at FF. After routing, the buffers keep their places and wires, and the skew is brought back by
+threshold alone, since each buffer's LVT and RVT twins share its footprint and pins. While a clock's
+skew is over 75 ps, the buffer nearest the root above the clock's earliest register takes its slower
+twin, provided its subtree's latest register stays earlier than the clock's latest; a swap that makes
+the latest register later, or leaves the earliest where it was, is taken back. This runs first at
+FF, where the spread is widest, and then at SS, on the first routing's extracted parasitics ahead of
+the buffering ECO, so that its hold repair sees the balanced trees, and once more after the ECO's
+routing. The 5 ps under the 80 ps limit cover the final extraction. On the ninth run's final
+database it took clk_div2 to 73.7 ps at FF and 63.0 ps at SS with 11 swaps, on two pads, two trunk
+and two branch buffers of its west subtrees (runs/clock-vt-balance.rst).
+
 .. list-table::
    :header-rows: 1
    :widths: 50 25 25

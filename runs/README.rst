@@ -345,3 +345,21 @@ fp4 stop at global routing, where setup and hold are read with global-route para
      - 0
      - 122,450
      - 16,577 cells, 6,086 macros
+   * - `clock-vt-balance <clock-vt-balance.rst>`_ trial vt1: clock balance by threshold on the ninth run's ECO-routed database (commit fc7c19f's first version)
+     - threshold ECO, extracted
+     - +30.3 (SS)
+     - 0
+     - -7.1 (SS, func)
+     - 
+     - 
+     - 
+     - 
+   * - `clock-vt-balance <clock-vt-balance.rst>`_ trial vt2: the balance ahead of the buffering ECO, on the ninth run's first routing (fc7c19f, stopped before the ECO's routing)
+     - ECO repair sessions, extracted
+     - +32.3 (SS, before the hold sessions)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
