@@ -6,7 +6,7 @@ OCV, 10% on the typical-only macros and the specification's uncertainty, with id
 the clock tree. Every figure that rests on the SRAM macros' typical-only views is an estimate.
 The RTL freeze and its area figures are recorded in `rtl-freeze <rtl-freeze.rst>`_. Trials fp1 to
 fp4 stop at global routing, where setup and hold are read with global-route parasitics.
-``signoff.csv`` holds the figures that sign-off recorded in the signoff-ninth run (``--record``).
+``signoff.csv`` holds the figures that sign-off recorded in the signoff-tenth run (``--record``).
 
 .. list-table::
    :header-rows: 1
@@ -363,3 +363,12 @@ fp4 stop at global routing, where setup and hold are read with global-route para
      - 
      - 
      - 
+   * - `signoff-tenth <signoff-tenth.rst>`_ (SIGNOFF OPEN, release 1.0): commit fc7c19f, clean checkout, empty build
+     - sign-off
+     - +32.8 (SS, extracted)
+     - 0
+     - +4.0 (FF, shift)
+     - 0
+     - 0
+     - 122,280
+     - 16,565 cells, 6,086 macros

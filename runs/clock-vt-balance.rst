@@ -106,3 +106,13 @@ The balance on the first routing lifted the same west subtrees (the 11 buffers o
 ``clock_branch_div2_11`` and ``_9`` to LVT) and did not add to the hold repair. Whether the ECO's
 routing keeps the skew under 80 ps, and how many swaps the second balance takes, is shown by the
 next full run only.
+
+Result in the full run
+----------------------
+
+Run `signoff-tenth <signoff-tenth.rst>`_ (commit fc7c19f, release 1.0) made the same 13 swaps on the
+first routing. After the ECO's routing clk_div2 read 72.5 ps at FF and 71.4 ps at SS, so the second
+balance made no swap, and the project's clock tree check passed at both corners on the final
+database: clk_div2 71.4 ps at SS (297.2 to 368.6 ps) and 72.5 ps at FF, the largest crossing skew 76.1
+ps at FF (clk_core to clk_div2). Hold met at every corner with no threshold hold swap (+4.0 ps at
+FF in shift mode).
