@@ -367,7 +367,7 @@ fp4 stop at global routing, where setup and hold are read with global-route para
      - sign-off
      - +32.8 (SS, extracted)
      - 0
-     - +4.0 (FF, shift)
+     - +4.8 (FF)
      - 0
      - 0
      - 122,280

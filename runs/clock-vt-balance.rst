@@ -114,5 +114,5 @@ Run `signoff-tenth <signoff-tenth.rst>`_ (commit fc7c19f, release 1.0) made the 
 first routing. After the ECO's routing clk_div2 read 72.5 ps at FF and 71.4 ps at SS, so the second
 balance made no swap, and the project's clock tree check passed at both corners on the final
 database: clk_div2 71.4 ps at SS (297.2 to 368.6 ps) and 72.5 ps at FF, the largest crossing skew 76.1
-ps at FF (clk_core to clk_div2). Hold met at every corner with no threshold hold swap (+4.0 ps at
-FF in shift mode).
+ps at FF (clk_core to clk_div2). Hold met at every corner with no threshold hold swap (+4.8 ps at
+FF in sign-off).

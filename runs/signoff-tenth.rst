@@ -48,7 +48,8 @@ Stages
    * - ECO: threshold swaps
      - about 20
      - no clock swap needed (clk_div2 72.5 ps at FF, 71.4 ps at SS), no setup or hold swap:
-       setup +32.8 ps at SS, hold +4.8 ps at FF in func mode, +4.0 ps in shift mode
+       setup +32.8 ps at SS, hold +4.8 ps at FF in func mode (the stage's own shift-mode view, with the
+       scan-mode case lifted, read +4.0 ps)
    * - finish and GDS
      - 4.7
      -
@@ -122,7 +123,7 @@ Against the ninth run:
      - +32.8 ps
    * - hold, worst over modes and corners
      - +4.6 ps (FF)
-     - +4.0 ps (FF, shift); +10.1 ps at SS in func mode
+     - +4.8 ps (FF, both modes); +9.4 ps at SS in shift mode
    * - slew pins at SS, TT, FF
      - 49, 15, 9, worst 0.780 ns
      - 47, 20, 9, worst 0.781 ns
