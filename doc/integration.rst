@@ -7,9 +7,9 @@ parent places the block, fills the notch with its own cells and routing, and rea
 register-port pins on the notch's inner edges. This note says what the parent needs: the outline
 and pins, the clocks and modes, the port budgets, the supply pins and the views.
 
-The block is not signed off. Every figure below comes from the final database of the run recorded
-in the signoff-eighth run record (commit 8b34edf) unless it names another source, and the figures
-from the views come from the views that its ``make signoff`` wrote. Figures on paths through
+The block is not signed off. Every figure below comes from the final database of release 1.0, the
+run recorded in the signoff-tenth run record (commit fc7c19f), unless it names another source, and
+the figures from the views come from the views that its ``make signoff`` wrote. Figures on paths through
 the SRAM macros rest on their typical-only views and are estimates.
 
 Outline and pins
@@ -88,7 +88,7 @@ Clocks
        pin: ``create_generated_clock -name clk_div4_out -source [get_pins u_pcs/clk_core]
        -edges {1 2 9} [get_pins u_pcs/clk_div4_out]``, not on a port of its own downstream, since
        the MAC outputs launch from that pin, and samples on its rising edge. Its rising edge follows
-       clk_core by 354.3 ps at the slow corner and 250.4 ps at the fast one, with 10 fF on the pin
+       clk_core by 329.0 ps at the slow corner and 234.4 ps at the fast one, with 10 fF on the pin
        and no derates (model figures); every fF more adds 2.6 and 1.2 ps.
    * - ``clk_reg``
      - 10 ns
@@ -104,11 +104,11 @@ Both divided clocks rise together with clk_core at the block's own clock gates, 
 clk_div2 and clk_div4 path inside is timed at the closest edge pair. The parent sees only
 ``clk_div4_out``: the MAC outputs' arcs count from its edge at the pin.
 
-The model's clock tree arcs give the latency from the clock pins to the block's clock sinks: 35.6 to
-359.8 ps on clk_core at the slow corner and 20.5 to 267.6 ps at the fast one, and 102.5 to 136.0 ps
-and 67.7 to 89.7 ps on clk_reg. The parent balances its own port registers against the mean clock
-arrival in the block, which the budgets count from: clk_core 314.3 ps and clk_reg 139.4 ps at the
-slow corner, and 211.7 and 88.6 ps at the fast one (sign-off's figures).
+The model's clock tree arcs give the latency from the clock pins to the block's clock sinks: 35.3 to
+339.1 ps on clk_core at the slow corner and 20.3 to 229.1 ps at the fast one, and 101.2 to 142.1 ps
+and 66.3 to 95.7 ps on clk_reg. The parent balances its own port registers against the mean clock
+arrival in the block, which the budgets count from: clk_core 301.9 ps and clk_reg 139.4 ps at the
+slow corner, and 198.4 and 89.7 ps at the fast one (sign-off's figures).
 
 Modes
 -----
@@ -118,7 +118,7 @@ clocks only. In ``func`` the parent holds ``scan_mode``, ``scan_en`` and ``scan_
 ``shift`` it holds ``clk_core`` and ``clk_reg`` still and sets ``scan_mode``. Both resets are
 asynchronous at the pins: each gets one period of its clock as a maximum delay and no hold check.
 There is no timing model of the shift mode, so the tester paths are judged on the block alone
-(shift-mode setup +3,742.5 ps at the slow corner, sign-off).
+(shift-mode setup +3,915.9 ps at the slow corner, sign-off).
 
 Port budgets
 ------------
@@ -140,41 +140,42 @@ its clock at the pin, and the longest and shortest clock-to-output delays at 10 
    * - ``gasket_*``
      - clk_core
      - input 450 ps
-     - setup -75.2, hold 196.3 ps
-     - setup -94.6, hold 146.5 ps
+     - setup -57.2, hold 170.2 ps
+     - setup -81.9, hold 132.8 ps
    * - ``timer_*``
      - clk_core
      - input 400 ps
-     - setup -24.4, hold 164.0 ps
-     - setup -87.2, hold 156.0 ps
+     - setup 16.8, hold 128.6 ps
+     - setup -48.5, hold 118.4 ps
    * - ``reg_*`` inputs
      - clk_reg
      - input 4.5 ns
-     - setup 558.4, hold 40.4 ps
-     - setup 271.0, hold 46.4 ps
+     - setup 557.7, hold 39.1 ps
+     - setup 270.5, hold 44.5 ps
    * - ``reg_*`` outputs
      - clk_reg
      - output 4.5 ns
-     - 236.5 to 273.0 ps
-     - 141.2 to 157.6 ps
+     - 233.8 to 275.7 ps
+     - 135.5 to 160.8 ps
    * - ``mac_*``
      - clk_div4_out at its pin
      - output 1.8 ns
-     - 74.9 to 180.2 ps
-     - 39.3 to 78.1 ps
+     - 74.1 to 166.4 ps
+     - 39.0 to 67.7 ps
    * - ``scan_out`` (func)
      - clk_core
      - output 500 ps, a bound only
-     - up to 525.8 ps
-     - up to 360.3 ps
+     - up to 514.8 ps
+     - up to 351.9 ps
 
 Chains 4 to 6 end in clk_div2 and clk_div4 registers, whose clocks the parent cannot see, so
-``scan_out[4]`` to ``scan_out[6]`` have no arc.
+``scan_out[4]`` to ``scan_out[6]`` have no arc. Chain 7 ends in a clk_reg register of the register port,
+so ``scan_out[7]``'s arc refers to clk_reg and not to clk_core.
 
 The model's arcs leave out the 5% derates, as ``write_timing_model`` does. The parent's own cell
 derate scales the clock-to-output arcs as the block's derate would, but not the setup and hold
 constraints: there the block with its derates reads 22 to 37 ps more setup at the slow corner than
-the model on the three setup arcs compared, for example +2.3 ps against -24.4 ps on ``timer_ns[6]``.
+the model on the three setup arcs compared, for example +41.3 ps against +16.8 ps on ``timer_ns[11]``.
 
 Power
 -----
@@ -191,11 +192,11 @@ is 3.39% on VDD (23.7 mV), over this level's share of 2.5%, and 1.79% on VSS (12
 macro of lane 3). The VDD miss lies in the top cell row east of the notch, which had no VDD rail in
 that run because the rail would have lain on the notch's edge. The floorplan now stops that row at
 the notch's west edge, and in the signoff-ninth run (commit a88164d) the drop is 1.58% on VDD
-(11.0 mV, at lane 10's deskew macro) and 1.79% on VSS. A parent with another M8 pitch or feed must run the analysis again, and its
+(11.0 mV, at lane 10's deskew macro) and 1.79% on VSS, as again in signoff-tenth. A parent with another M8 pitch or feed must run the analysis again, and its
 own drop adds to the block's.
 
-Power on the sustained workload at TT is 173.3 mW, 131.0 mW of it in the macros and 13.7 mW in the
-clock network, with 3.0 mW of leakage (sign-off, signoff-eighth run). The macro share is an
+Power on the sustained workload at TT is 173.0 mW, 131.0 mW of it in the macros and 13.4 mW in the
+clock network, with 3.0 mW of leakage (sign-off, signoff-tenth run). The macro share is an
 estimate, since it rests on the typical-only SRAM views.
 
 Reset behaviour of each domain alone
@@ -534,8 +535,8 @@ and fails on an obstruction over the notch, a missing OVERLAP, or a pin that fac
 must also fail on two bad abstracts made from the real one (notch obstructed on every layer, OVERLAP
 left out). ``scripts/check_timing_model.tcl`` compares five arcs of each model with the block's own
 paths at that corner and fails above 2 ps for a setup arc and 5 ps for a clock-to-output arc. In the
-signoff-eighth run the largest difference was 0.6 ps at the slow corner and 2.6 ps at the fast one
-(``reg_rdata[31]`` clock to output, 157.6 ps in the model against 160.1 ps in the block).
+signoff-tenth run the largest difference was 1.2 ps at the slow corner (``reg_rdata[8]`` clock to
+output, 275.7 ps in the model against 276.8 ps in the block) and 0.8 ps at the fast one.
 
 A trial on a copy of a final database names the folder above its results:
 ``make handoff FLOW_WORK=/path`` reads ``/path/results/asap7/palpa_pcs/base/6_final.*`` and writes
