@@ -93,3 +93,15 @@ signoff-checks:
 
 clean:
 	rm -rf build/flow build/signoff
+
+# Slew misses by net on a routed database with its extracted parasitics, at one corner and in one mode:
+# make slew-classes SLEW_CORNER=slow SLEW_MODE=func [SLEW_STAGE=6_final SLEW_SPEF=...]
+SLEW_CORNER ?= slow
+SLEW_MODE   ?= func
+SLEW_STAGE  ?= 6_final
+SLEW_SPEF   ?= $(FLOW_RESULTS)/$(SLEW_STAGE).spef
+.PHONY: slew-classes
+slew-classes:
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/slew_classes.tcl SLEW_ODB=$(FLOW_RESULTS)/$(SLEW_STAGE).odb \
+	  SLEW_SPEF=$(SLEW_SPEF) SLEW_CORNER=$(SLEW_CORNER) SLEW_MODE=$(SLEW_MODE) \
+	  SLEW_CSV=$(FLOW_WORK)/slew_$(SLEW_STAGE)_$(SLEW_CORNER)_$(SLEW_MODE).csv

@@ -170,7 +170,8 @@ its clock at the pin, and the longest and shortest clock-to-output delays at 10 
 
 Chains 4 to 6 end in clk_div2 and clk_div4 registers, whose clocks the parent cannot see, so
 ``scan_out[4]`` to ``scan_out[6]`` have no arc. Chain 7 ends in a clk_reg register of the register port,
-so ``scan_out[7]``'s arc refers to clk_reg and not to clk_core.
+``u_register_port.access_wdata[20]`` whatever the placement, so ``scan_out[7]``'s arc refers to
+clk_reg and not to clk_core.
 
 The model's arcs leave out the 5% derates, as ``write_timing_model`` does. The parent's own cell
 derate scales the clock-to-output arcs as the block's derate would, but not the setup and hold

@@ -992,7 +992,21 @@ with the test enable on ``scan_mode``, so they pass every scan_clk edge in shift
      - gearbox, output registers, delay account, log, register map
    * - 7
      - clk_reg
-     - clk_reg side of the register port
+     - clk_reg side of the register port, ending on ``u_register_port.access_wdata[20]``
+
+Each chain is ordered by location, in bands of 10 um. Chain 7 ends on a fixed register, bit 20 of the
+register port's write-data request field (``SCAN_CHAIN_7_LAST`` in the flow's placement settings),
+whatever the placement: ``scan_out[7]`` carries that register's output, which nothing samples in
+functional mode, and the sign-off configuration names it in the crossing entry that bounds the port.
+The register is the one that ended the chain by location in release 1.0, so that entry keeps its
+name. The floorplan and scan check fails when chain 7 ends elsewhere.
+
+The inputs that case analysis holds get their buffers from the project's scripts, since the flow's
+port buffering and repair pass over them: each scan input a buffer beside its pin, ``scan_mode`` a
+buffer beside its pin and a chain of repeaters, one each 60 um, to the clock block and to clk_reg's
+mux, and ``scan_clk`` a branch of clock buffers, one each 80 um, from its pin to clk_reg's mux, which
+the clock distribution builds and the shift-mode balance reports. ``scan_en``'s loads are buffered by
+the repair before the clock tree, with its case analysis lifted.
 
 Sizing parameter
 ----------------

@@ -351,6 +351,12 @@ Checks seen to fail
      - the global placement of the signoff-eighth run (commit 8b34edf), whose top row east of the
        notch ended on the notch's edge: one failure, ``row ROW_380 has no M1 rail at y = 105.03 um
        from x = 133.092 um``
+   * - floorplan and scan check, chain 7 ends on the register that the specification names
+     - a global placement with the fixed end of chain 7 (a trial build before the eleventh run,
+       runs/signoff-eleventh.rst), with the last two flops of chain 7 swapped by
+       ``tests/cases/floorplan_bad_chain7.tcl``: one failure,
+       ``scan chain 7 ends on u_register_port.access_wdata[23], not on
+       u_register_port.access_wdata[20]``; the same placement unchanged passes
    * - ECO guide checks (``flow/eco.tcl`` and ``flow/eco_route.tcl``), every net with more than one
        pin has a routing guide
      - the repaired database of trial eco4 (runs/signoff-ninth.rst) with the 85 guides of net10283

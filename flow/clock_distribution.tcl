@@ -150,4 +150,18 @@ foreach clock {core div2 div4} {
   utl::info FLW 141 "clk_$clock: [llength $sinks] sinks, [llength $leaves] leaves, [llength $branches] branches,\
     [llength $trunks] trunks"
 }
+
+# scan_clk's branch to clk_reg's mux
+# In shift mode scan_clk clocks every tree: the root mux beside its pin, and clk_reg's mux at the register
+# port, some 160 um east. That branch gets a buffer at the pin and repeaters every 80 um on the clock
+# layers; the shift-mode balance then pads the mux's scan input (clock_balance::shift) and reports the
+# branch's slew and arrival in shift mode.
+set reg_mux [$block findInst u_clock_reset.u_reg_mux.u_mux]
+if {$reg_mux eq "NULL"} { utl::error FLW 142 "No clk_reg mux u_clock_reset.u_reg_mux.u_mux" }
+port_nets::branch scan_clk BUFx12f_ASAP7_75t_SL 80 scan_clock_branch CLOCK [list [$reg_mux findITerm B1]]
+foreach inst [$block getInsts] {
+  if {[string match scan_clock_branch_* [$inst getName]]} {
+    assign_ndr -ndr clock_trunk -net [[[$inst findITerm Y] getNet] getName]
+  }
+}
 detailed_placement

@@ -8,6 +8,11 @@ export ECO_CAP_MARGIN   = 10
 export ECO_HOLD_MARGIN  = 8
 # Factors on the signal wire resistance and capacitance that repair_design places its buffers on
 export ECO_WIRE_SCALE   = 1 1
+# Detoured two-pin nets (eco.tcl): buffered along their routed path when their load is over this slew
+# in ps (the limit less ECO_SLEW_MARGIN), one buffer each step in um of the path
+export ECO_DETOUR_SLEW   = 288
+export ECO_DETOUR_STEP   = 120
+export ECO_DETOUR_MASTER = BUFx4f_ASAP7_75t_L
 
 # Threshold-voltage swap ECO (eco_vt.tcl): margins in ps, and the room, at the other corner, that a
 # cell must have to be swapped. Each swap takes ECO_VT_ROOM_STEP from the cell's room, about the delay

@@ -50,11 +50,254 @@ foreach inst [$block getInsts] {
 source $::env(PALPA_FLOW)/pre_route.tcl
 global_route -start_incremental -grid_origin $grid_origin
 
+# Detoured nets
+# The route stage's global routing sends some short nets round the congested middle of the deskew
+# field (runs/signoff-ninth.rst: 100 um between the pins, about 300 um of wire). repair_design finds
+# them over the slew limit on the extracted parasitics but places its buffers on its own Steiner tree,
+# which takes them as short, and leaves them. Here each two-pin net over ECO_DETOUR_SLEW ps whose routed
+# wire is over twice its pins' half perimeter and 20 um more gets buffers along its routed path: the
+# path is walked through its guides from the driver's to the load's, and a buffer stands at each
+# ECO_DETOUR_STEP um of it. The nets then carry new guides from the incremental global routing.
+namespace eval detour {}
+
+# Centre of a pin's instance
+proc detour::centre {iterm} {
+  set box [[$iterm getInst] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Index of the guide box that holds a point, or the nearest one
+proc detour::nearest_box {boxes x y} {
+  set best -1
+  set best_distance 0
+  set index 0
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set distance [expr {max(0, $x0 - $x, $x - $x1) + max(0, $y0 - $y, $y - $y1)}]
+    if {$best < 0 || $distance < $best_distance} { set best $index; set best_distance $distance }
+    incr index
+  }
+  return $best
+}
+
+# Path through a net's guide boxes, taken on every layer as one plane, from one point to another:
+# the shortest chain of touching boxes, as the points where it passes from one box to the next
+proc detour::path {boxes from to} {
+  set count [llength $boxes]
+  set start [nearest_box $boxes {*}$from]
+  set goal [nearest_box $boxes {*}$to]
+  # Dijkstra over the boxes, each step costing the distance between the boxes' centres
+  set distance [lrepeat $count Inf]
+  set previous [lrepeat $count -1]
+  set done [lrepeat $count 0]
+  lset distance $start 0
+  while {1} {
+    set current -1
+    for {set i 0} {$i < $count} {incr i} {
+      if {![lindex $done $i] && [lindex $distance $i] ne "Inf" &&
+          ($current < 0 || [lindex $distance $i] < [lindex $distance $current])} { set current $i }
+    }
+    if {$current < 0 || $current == $goal} break
+    lset done $current 1
+    lassign [lindex $boxes $current] a0 b0 a1 b1
+    for {set i 0} {$i < $count} {incr i} {
+      if {[lindex $done $i]} continue
+      lassign [lindex $boxes $i] c0 d0 c1 d1
+      if {$c0 > $a1 || $a0 > $c1 || $d0 > $b1 || $b0 > $d1} continue
+      set step [expr {abs(($a0 + $a1 - $c0 - $c1) / 2) + abs(($b0 + $b1 - $d0 - $d1) / 2)}]
+      set through [expr {[lindex $distance $current] + $step}]
+      if {[lindex $distance $i] eq "Inf" || $through < [lindex $distance $i]} {
+        lset distance $i $through
+        lset previous $i $current
+      }
+    }
+  }
+  if {[lindex $distance $goal] eq "Inf"} { return {} }
+  set chain [list $goal]
+  while {[lindex $chain 0] != $start} { set chain [linsert $chain 0 [lindex $previous [lindex $chain 0]]] }
+  # Points: the start, the middle of each overlap between consecutive boxes, the end
+  set points [list $from]
+  for {set i 1} {$i < [llength $chain]} {incr i} {
+    lassign [lindex $boxes [lindex $chain [expr {$i - 1}]]] a0 b0 a1 b1
+    lassign [lindex $boxes [lindex $chain $i]] c0 d0 c1 d1
+    lappend points [list [expr {(max($a0, $c0) + min($a1, $c1)) / 2}] [expr {(max($b0, $d0) + min($b1, $d1)) / 2}]]
+  }
+  lappend points $to
+  return $points
+}
+
+# Length of a path of points, Manhattan, and the point at a distance along it
+proc detour::length {points} {
+  set total 0
+  for {set i 1} {$i < [llength $points]} {incr i} {
+    lassign [lindex $points [expr {$i - 1}]] x0 y0
+    lassign [lindex $points $i] x1 y1
+    set total [expr {$total + abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  return $total
+}
+proc detour::point_at {points distance} {
+  for {set i 1} {$i < [llength $points]} {incr i} {
+    lassign [lindex $points [expr {$i - 1}]] x0 y0
+    lassign [lindex $points $i] x1 y1
+    set step [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$distance <= $step && $step > 0} {
+      # along x first, then y, as a wire in the box would run
+      set along_x [expr {min($distance, abs($x1 - $x0))}]
+      set along_y [expr {$distance - $along_x}]
+      return [list [expr {$x0 + ($x1 >= $x0 ? $along_x : -$along_x)}] [expr {$y0 + ($y1 >= $y0 ? $along_y : -$along_y)}]]
+    }
+    set distance [expr {$distance - $step}]
+  }
+  return [lindex $points end]
+}
+
+# Buffers along the routed path of each detoured two-pin net over the slew limit; returns their count
+proc detour::buffer_nets {slew_limit step_um master} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set step [expr {$step_um * $dbu}]
+  set added 0
+  set nets 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 2} continue
+    set driver ""
+    set load ""
+    foreach iterm $iterms {
+      if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { set load $iterm }
+    }
+    if {$driver eq "" || $load eq ""} continue
+    set load_name "[[$load getInst] getName]/[[$load getMTerm] getName]"
+    # odb names keep the netlist's escapes, so they serve as timing patterns as they are
+    set pin [get_pins -quiet $load_name]
+    if {$pin eq ""} { utl::error FLW 134 "No timing pin for $load_name" }
+    if {[get_property $pin slew_max] <= $slew_limit} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    lassign [centre $driver] x0 y0
+    lassign [centre $load] x1 y1
+    set half_perimeter [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set routed [$wire getLength]
+    if {$routed <= 2 * $half_perimeter + 20 * $dbu} continue
+    set boxes {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set points [path $boxes [list $x0 $y0] [list $x1 $y1]]
+    if {![llength $points]} { utl::error FLW 135 "Guides of [$net getName] do not join its pins" }
+    set path_length [length $points]
+    set count [expr {max(1, int(ceil(double($path_length) / $step)) - 1)}]
+    utl::info FLW 136 [format "detour %s: %s to %s, %.1f um between the pins, %.1f um routed, %.1f um of guide path, slew %.0f ps, %d buffers" \
+      [$net getName] [[$driver getInst] getName] $load_name [expr {$half_perimeter / double($dbu)}] \
+      [expr {$routed / double($dbu)}] [expr {$path_length / double($dbu)}] [get_property $pin slew_max] $count]
+    # The load moves to the last buffer of a chain driven from the net
+    set upstream $net
+    $load disconnect
+    for {set i 1} {$i <= $count} {incr i} {
+      lassign [point_at $points [expr {$i * $path_length / ($count + 1)}]] x y
+      set name detour_[$net getId]_$i
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+      set output [odb::dbNet_create $block ${name}_out]
+      [$buffer findITerm A] connect $upstream
+      [$buffer findITerm Y] connect $output
+      set size [$buffer getMaster]
+      $buffer setLocation [expr {$x - [$size getWidth] / 2}] [expr {$y - [$size getHeight] / 2}]
+      $buffer setPlacementStatus PLACED
+      set upstream $output
+      incr added
+    }
+    $load connect $upstream
+    incr nets
+  }
+  utl::info FLW 137 "detoured nets over the slew limit: $nets, buffered with $added buffers"
+  return $added
+}
+
+# Drivers sized on the extracted load
+# After repair_design, a net that it left unchanged and whose load is still over ECO_DETOUR_SLEW ps on the
+# extracted parasitics has a driver too weak for its real load: repair_design judged it on its own Steiner
+# estimate (a group of 20 B2 pins at 367 to 373 ps in runs/signoff-ninth.rst). Its driver takes the
+# smallest stronger master of the same function and threshold that brings every load within that slew,
+# tried against the extracted parasitics of the net, which stay loaded since the net is unchanged. A net
+# that no master brings within keeps its driver and is reported.
+namespace eval sizing {}
+
+# Worst slew in ps at the loads of a net
+proc sizing::worst_load_slew {net} {
+  set worst 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} { utl::error FLW 138 "No timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+# Stronger masters of the same function and threshold, weakest first, leaving out the don't-use cells
+proc sizing::stronger {master} {
+  if {![regexp {^(.*x)(\d+)(f?)(_ASAP7_75t_\w+)$} $master -> prefix drive fast suffix]} { return {} }
+  set found {}
+  foreach cell [get_lib_cells -quiet "*/${prefix}*${suffix}"] {
+    set name [get_name $cell]
+    if {![regexp "^[string map {. \\.} $prefix](\\d+)(f?)[string map {. \\.} $suffix]\$" $name -> other_drive other_fast]} continue
+    if {$other_drive <= $drive} continue
+    set banned 0
+    foreach pattern $::env(DONT_USE_CELLS) { if {[string match $pattern $name]} { set banned 1 } }
+    if {!$banned} { lappend found [list $name $other_drive] }
+  }
+  lmap entry [lsort -integer -index 1 -unique $found] { lindex $entry 0 }
+}
+
+proc sizing::on_extracted {limit unchanged_masters} {
+  set block [ord::get_db_block]
+  set sized 0
+  set left {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq "" || [[$driver getMaster] isBlock]} continue
+    # Only nets that the repair left as they were, whose extracted parasitics still stand
+    set unchanged 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![dict exists $unchanged_masters [$inst getName]] ||
+          [dict get $unchanged_masters [$inst getName]] ne [[$inst getMaster] getName]} { set unchanged 0 }
+    }
+    if {!$unchanged} continue
+    set before [worst_load_slew $net]
+    if {$before <= $limit} continue
+    set original [[$driver getMaster] getName]
+    set done 0
+    foreach candidate [stronger $original] {
+      replace_cell [$driver getName] $candidate
+      set after [worst_load_slew $net]
+      if {$after <= $limit} {
+        utl::info FLW 139 [format "sized %s from %s to %s: worst load slew %.0f to %.0f ps" [$driver getName] $original $candidate $before $after]
+        set done 1
+        incr sized
+        break
+      }
+    }
+    if {!$done} {
+      replace_cell [$driver getName] $original
+      lappend left [format "%s (%s, %.0f ps)" [$net getName] $original $before]
+    }
+  }
+  utl::info FLW 140 "drivers sized on the extracted load: $sized; nets that no stronger driver brings within $limit ps: [llength $left]"
+  foreach entry $left { puts "  left over the slew limit: $entry" }
+}
+
 # Repair
 # ECO_REPAIR is design (slew, capacitance and setup) or hold
 set skips {-skip_buffer_removal -skip_pin_swap -skip_gate_cloning}
 switch $::env(ECO_REPAIR) {
   design {
+    detour::buffer_nets $::env(ECO_DETOUR_SLEW) $::env(ECO_DETOUR_STEP) $::env(ECO_DETOUR_MASTER)
     # repair_design finds its violations on the extracted parasitics but places its buffers on the
     # wire values along its own Steiner tree, which takes a detoured net as short. ECO_WIRE_SCALE
     # multiplies the platform's signal wire resistance and capacitance for this repair only.
@@ -63,6 +306,7 @@ switch $::env(ECO_REPAIR) {
       -capacitance [expr {1.73323E-01 * $capacitance_scale}]
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
     source $::env(PLATFORM_DIR)/setRC.tcl
+    sizing::on_extracted $::env(ECO_DETOUR_SLEW) $masters
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 {*}$skips -verbose
   }
   hold {

@@ -23,7 +23,7 @@ FLOW_NETLIST_INPUTS   = $(FLOW_VERILOG_FILES) $(addprefix flow/,config.mk synth.
 FLOW_SYNTH_INPUTS     = constraints/func.sdc
 FLOW_FLOORPLAN_INPUTS = $(addprefix flow/,floorplan.mk floorplan.tcl pins.tcl macros.tcl pdn.tcl scan_replace.tcl floorplan_release.tcl)
 FLOW_PLACE_INPUTS     = $(addprefix flow/,place.mk scan_stitch.tcl supply_connect.tcl)
-FLOW_CTS_INPUTS       = $(addprefix flow/,cts.mk pre_cts.tcl clock_distribution.tcl post_cts.tcl clock_balance.tcl \
+FLOW_CTS_INPUTS       = $(addprefix flow/,cts.mk pre_cts.tcl port_nets.tcl clock_distribution.tcl post_cts.tcl clock_balance.tcl \
   grt_repair.tcl pre_route.tcl) \
   constraints/shift.sdc
 FLOW_ROUTE_INPUTS     = $(addprefix flow/,route.mk pre_route.tcl)

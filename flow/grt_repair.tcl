@@ -69,6 +69,9 @@ if {$step eq "balance" || $step eq "balance_shift"} {
     clock_balance::between $::env(CLOCK_PAD_STEP) $::env(CLOCK_TOLERANCE)
   } else {
     clock_balance::shift $::env(CLOCK_PAD_STEP) $::env(CLOCK_TOLERANCE)
+    # scan_clk's branch to clk_reg's mux (clock_distribution.tcl), in shift mode with its pads
+    puts "scan_clk at clk_reg's mux in shift mode, global-route parasitics:"
+    report_slews [get_pins u_clock_reset.u_reg_mux.u_mux/B1]
   }
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1

@@ -35,6 +35,13 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
 }
 
+# Port nets that case analysis holds
+# scan_mode reaches the clock block beside clk_core's pin and clk_reg's mux at the register port, and no
+# repair buffers it, so it gets a buffer at its pin and repeaters to each group of loads (port_nets.tcl).
+# scan_en's loads are buffered by the repair above, and the scan inputs by scan_stitch.tcl.
+source $::env(PALPA_FLOW)/port_nets.tcl
+port_nets::branch scan_mode BUFx4_ASAP7_75t_R 60 scan_mode_buffer SIGNAL
+
 # Clock drivers
 # Each tree starts at the centre of its sinks, up to 130 um from the clock block, so a strong buffer
 # beside each clock source drives that trunk in place of the gate or mux cell.

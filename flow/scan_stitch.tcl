@@ -27,6 +27,12 @@ proc clock_root {iterm} {
   return $root
 }
 
+# Register name of a flop, as the RTL and the sign-off configuration give it: without the escapes
+# and without the cell type that synthesis appends after a dollar sign
+proc register_name {inst} {
+  regsub {\$.*$} [string map {\\ {}} [$inst getName]] {}
+}
+
 proc output_net {inst pin} {
   set iterm [$inst findITerm $pin]
   set net [$iterm getNet]
@@ -88,6 +94,20 @@ for {set chain 0} {$chain < 8} {incr chain} {
   # A synchronizer's first stage must not drive the scan output, so it moves off the end.
   if {[llength $flops] > 1 && [string match *sync* [[lindex $flops end] getName]]} {
     set flops [linsert [lrange $flops 0 end-1] 0 [lindex $flops end]]
+  }
+
+  # Chain 7 ends on the register that the specification names (SCAN_CHAIN_7_LAST in place.mk), since
+  # the sign-off configuration's crossing entry for scan_out[7] names it; the rest keep their order.
+  if {$chain == 7} {
+    set last {}
+    set others {}
+    foreach inst $flops {
+      if {[register_name $inst] eq $::env(SCAN_CHAIN_7_LAST)} { lappend last $inst } else { lappend others $inst }
+    }
+    if {[llength $last] != 1} {
+      utl::error FLW 117 "Scan chain 7 holds [llength $last] registers named $::env(SCAN_CHAIN_7_LAST), expected one"
+    }
+    set flops [concat $others $last]
   }
 
   # Head: the scan input, after its port buffer if there is one

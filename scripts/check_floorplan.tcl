@@ -357,6 +357,7 @@ if {[catch {
         break
       }
       incr length
+      set last_flop $object
       if {$length > [llength $flops]} { fail "scan chain $chain loops"; break }
       set root [clock_root [$object findITerm CLK]]
       if {[llength $roots] && ![dict exists $root_seen $root]} { fail "scan chain $chain crosses from [lindex $roots 0] to $root at [$object getName]" }
@@ -372,6 +373,14 @@ if {[catch {
     set expected [lindex {core_gate core_gate core_gate core_gate div2_gate div2_gate div4_gate reg_mux} $chain]
     if {![string match "u_clock_reset.u_${expected}.*" [lindex $roots 0]]} {
       fail "scan chain $chain is on [lindex $roots 0], not on u_clock_reset.u_$expected"
+    }
+    # Chain 7 ends on the register that the specification names, which the sign-off configuration's
+    # crossing entry for scan_out[7] names too
+    if {$chain == 7 && $length > 0} {
+      set last_name [regsub {\$.*$} [string map {\\ {}} [$last_flop getName]] {}]
+      if {$last_name ne [dict get $settings SCAN_CHAIN_7_LAST]} {
+        fail "scan chain 7 ends on $last_name, not on [dict get $settings SCAN_CHAIN_7_LAST]"
+      }
     }
   }
   if {$chained != [llength $flops]} { fail "[llength $flops] scan flops, [expr {$chained}] of them on the chains" }

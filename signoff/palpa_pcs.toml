@@ -93,7 +93,7 @@ reason = "log read pointer held stable before its toggle, and taken when the syn
 scheme = "other"
 from = ["u_register_port.access_wdata[20]"]
 to = ["scan_out"]
-reason = "in functional mode scan_out[7] carries the last flop of clk_reg's chain, which nothing samples; the port is timed against clk_core only to bound it. The chain is stitched by location, so its last flop follows the placement (access_wdata[20] since the notch row change of commit abb373d, reg_ack's register before)"
+reason = "in functional mode scan_out[7] carries the last flop of clk_reg's chain, which nothing samples; the port is timed against clk_core only to bound it. The chain ends on access_wdata[20] whatever the placement (specification, Scan), and the floorplan check fails when it ends elsewhere"
 
 # In shift mode the tester holds both resets inactive, and the synchronizer stages shift as scan flops.
 [[crossing]]
