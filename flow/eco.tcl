@@ -55,9 +55,10 @@ global_route -start_incremental -grid_origin $grid_origin
 # field (runs/signoff-ninth.rst: 100 um between the pins, about 300 um of wire). repair_design finds
 # them over the slew limit on the extracted parasitics but places its buffers on its own Steiner tree,
 # which takes them as short, and leaves them. Here each two-pin net over ECO_DETOUR_SLEW ps whose routed
-# wire is over twice its pins' half perimeter and 20 um more gets buffers along its routed path: the
+# path is over twice its pins' half perimeter and 20 um more gets buffers along that path: the
 # path is walked through its guides from the driver's to the load's, and a buffer stands at each
-# ECO_DETOUR_STEP um of it. The nets then carry new guides from the incremental global routing.
+# ECO_DETOUR_STEP um of it. The guide path stands for the routed length, since the detailed route
+# follows the guides. The nets then carry new guides from the incremental global routing.
 namespace eval detour {}
 
 # Centre of a pin's instance
@@ -174,25 +175,24 @@ proc detour::buffer_nets {slew_limit step_um master} {
     set pin [get_pins -quiet $load_name]
     if {$pin eq ""} { utl::error FLW 134 "No timing pin for $load_name" }
     if {[get_property $pin slew_max] <= $slew_limit} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
     lassign [centre $driver] x0 y0
     lassign [centre $load] x1 y1
     set half_perimeter [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    set routed [$wire getLength]
-    if {$routed <= 2 * $half_perimeter + 20 * $dbu} continue
     set boxes {}
     foreach guide [$net getGuides] {
       set box [$guide getBox]
       lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
+    if {![llength $boxes]} { utl::error FLW 135 "[$net getName] is over the slew limit and has no guide" }
     set points [path $boxes [list $x0 $y0] [list $x1 $y1]]
     if {![llength $points]} { utl::error FLW 135 "Guides of [$net getName] do not join its pins" }
+    # The detailed route follows the guides, so the guide path stands for the routed length
     set path_length [length $points]
+    if {$path_length <= 2 * $half_perimeter + 20 * $dbu} continue
     set count [expr {max(1, int(ceil(double($path_length) / $step)) - 1)}]
-    utl::info FLW 136 [format "detour %s: %s to %s, %.1f um between the pins, %.1f um routed, %.1f um of guide path, slew %.0f ps, %d buffers" \
+    utl::info FLW 136 [format "detour %s: %s to %s, %.1f um between the pins, %.1f um of guide path, slew %.0f ps, %d buffers" \
       [$net getName] [[$driver getInst] getName] $load_name [expr {$half_perimeter / double($dbu)}] \
-      [expr {$routed / double($dbu)}] [expr {$path_length / double($dbu)}] [get_property $pin slew_max] $count]
+      [expr {$path_length / double($dbu)}] [get_property $pin slew_max] $count]
     # The load moves to the last buffer of a chain driven from the net
     set upstream $net
     $load disconnect

@@ -1,8 +1,9 @@
 # Slew misses of a routed database, by net, at one corner and in one mode
 # For every net with a load pin over 320 ps (the kit's limit and sign-off's) on the extracted parasitics: the driver and its
-# master, the loads, the span of the pins, the routed wire and the guides, the worst load and its slew,
-# and a class: port (a port drives the net), detour (routed wire over twice the pins' half perimeter
-# and 20 um more), or load (the rest: a driver too weak for what it drives). The run records group
+# master, the loads, the span of the pins, the extracted wire capacitance and the planar length of the
+# guides, the worst load and its slew, and a class: port (a port drives the net), detour (guides over
+# twice the pins' half perimeter and 20 um more), or load (the rest: a driver too weak for what it
+# drives, or a long net). The run records group
 # the misses from this table.
 # Usage, inside the flow's environment: make -C $FLOW_HOME ... run RUN_SCRIPT=scripts/slew_classes.tcl
 #   SLEW_ODB=6_final.odb SLEW_SPEF=6_final.spef SLEW_CORNER=slow|fast|typical SLEW_MODE=func|shift
@@ -65,27 +66,33 @@ if {[catch {
     set ys [lmap point $points { lindex $point 1 }]
     set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
     set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
-    set wire [$net getWire]
-    set routed [expr {$wire eq "NULL" ? 0.0 : [$wire getLength] / double($dbu)}]
+    # Extracted wire capacitance, from the timer's report of the net
+    sta::redirect_string_begin
+    report_net -digits 2 [$net getName]
+    set report [sta::redirect_string_end]
+    if {![regexp {Wire capacitance: ([0-9.]+)} $report -> wire]} { error "no wire capacitance for [$net getName]" }
+    # Guides: the long side of each box over 0.6 um, on every layer
     set guide_length 0.0
     foreach guide [$net getGuides] {
       set box [$guide getBox]
-      set guide_length [expr {$guide_length + max([$box dx], [$box dy]) / double($dbu)}]
+      if {max([$box dx], [$box dy]) > 0.6 * $dbu} {
+        set guide_length [expr {$guide_length + max([$box dx], [$box dy]) / double($dbu)}]
+      }
     }
     set half_perimeter [expr {$width + $height}]
     if {[llength [$net getBTerms]] && $master eq ""} {
       set class port
-    } elseif {$routed > 2 * $half_perimeter + 20} {
+    } elseif {$guide_length > 2 * $half_perimeter + 20} {
       set class detour
     } else {
       set class load
     }
-    lappend rows [list [$net getName] $driver $master [llength $loads] [llength $over] $width $height $routed \
+    lappend rows [list [$net getName] $driver $master [llength $loads] [llength $over] $width $height $wire \
       $guide_length $worst $worst_pin $class]
   }
 
   puts [format "slew misses at %s in %s mode: %d pins on %d nets" $corner $::env(SLEW_MODE) $pins_over [llength $rows]]
-  puts "net, driver, master, loads, loads over, span x um, span y um, routed um, guides um, worst ps, worst pin, class"
+  puts "net, driver, master, loads, loads over, span x um, span y um, wire fF, guides um, worst ps, worst pin, class"
   set out [expr {[info exists ::env(SLEW_CSV)] ? [open $::env(SLEW_CSV) w] : ""}]
   foreach row [lsort -real -decreasing -index 9 $rows] {
     set line [format "%s, %s, %s, %d, %d, %.1f, %.1f, %.1f, %.1f, %.1f, %s, %s" {*}$row]
