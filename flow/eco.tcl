@@ -173,7 +173,7 @@ proc detour::buffer_nets {slew_limit step_um master} {
     set load_name "[[$load getInst] getName]/[[$load getMTerm] getName]"
     # odb names keep the netlist's escapes, so they serve as timing patterns as they are
     set pin [get_pins -quiet $load_name]
-    if {$pin eq ""} { utl::error FLW 134 "No timing pin for $load_name" }
+    if {$pin eq ""} { utl::error FLW 180 "No timing pin for $load_name" }
     if {[get_property $pin slew_max] <= $slew_limit} continue
     lassign [centre $driver] x0 y0
     lassign [centre $load] x1 y1
@@ -183,14 +183,14 @@ proc detour::buffer_nets {slew_limit step_um master} {
       set box [$guide getBox]
       lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
-    if {![llength $boxes]} { utl::error FLW 135 "[$net getName] is over the slew limit and has no guide" }
+    if {![llength $boxes]} { utl::error FLW 181 "[$net getName] is over the slew limit and has no guide" }
     set points [path $boxes [list $x0 $y0] [list $x1 $y1]]
-    if {![llength $points]} { utl::error FLW 135 "Guides of [$net getName] do not join its pins" }
+    if {![llength $points]} { utl::error FLW 181 "Guides of [$net getName] do not join its pins" }
     # The detailed route follows the guides, so the guide path stands for the routed length
     set path_length [length $points]
     if {$path_length <= 2 * $half_perimeter + 20 * $dbu} continue
     set count [expr {max(1, int(ceil(double($path_length) / $step)) - 1)}]
-    utl::info FLW 136 [format "detour %s: %s to %s, %.1f um between the pins, %.1f um of guide path, slew %.0f ps, %d buffers" \
+    utl::info FLW 182 [format "detour %s: %s to %s, %.1f um between the pins, %.1f um of guide path, slew %.0f ps, %d buffers" \
       [$net getName] [[$driver getInst] getName] $load_name [expr {$half_perimeter / double($dbu)}] \
       [expr {$path_length / double($dbu)}] [get_property $pin slew_max] $count]
     # The load moves to the last buffer of a chain driven from the net
@@ -212,7 +212,7 @@ proc detour::buffer_nets {slew_limit step_um master} {
     $load connect $upstream
     incr nets
   }
-  utl::info FLW 137 "detoured nets over the slew limit: $nets, buffered with $added buffers"
+  utl::info FLW 183 "detoured nets over the slew limit: $nets, buffered with $added buffers"
   return $added
 }
 
@@ -231,7 +231,7 @@ proc sizing::worst_load_slew {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    if {$pin eq ""} { utl::error FLW 138 "No timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+    if {$pin eq ""} { utl::error FLW 184 "No timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
     set worst [expr {max($worst, [get_property $pin slew_max])}]
   }
   return $worst
@@ -255,11 +255,14 @@ proc sizing::stronger {master} {
 proc sizing::on_extracted {limit unchanged_masters} {
   set block [ord::get_db_block]
   set sized 0
+  set split 0
   set left {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
     set driver ""
-    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; set driver_iterm $iterm }
+    }
     if {$driver eq "" || [[$driver getMaster] isBlock]} continue
     # Only nets that the repair left as they were, whose extracted parasitics still stand
     set unchanged 1
@@ -277,7 +280,7 @@ proc sizing::on_extracted {limit unchanged_masters} {
       replace_cell [$driver getName] $candidate
       set after [worst_load_slew $net]
       if {$after <= $limit} {
-        utl::info FLW 139 [format "sized %s from %s to %s: worst load slew %.0f to %.0f ps" [$driver getName] $original $candidate $before $after]
+        utl::info FLW 185 [format "sized %s from %s to %s: worst load slew %.0f to %.0f ps" [$driver getName] $original $candidate $before $after]
         set done 1
         incr sized
         break
@@ -285,10 +288,29 @@ proc sizing::on_extracted {limit unchanged_masters} {
     }
     if {!$done} {
       replace_cell [$driver getName] $original
-      lappend left [format "%s (%s, %.0f ps)" [$net getName] $original $before]
     }
+    # A driver with no stronger master of its own (a scan flop: SDF* is not to be used) is split: a
+    # buffer beside it drives the net. The net's extracted parasitics no longer match its driver, so
+    # the buffer is not tried against them; the next session times the net without wires.
+    if {!$done && ![llength [stronger $original]]} {
+      set iterm $driver_iterm
+      set name split_[$net getId]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ECO_DETOUR_MASTER)] $name]
+      set input [odb::dbNet_create $block ${name}_in]
+      $iterm disconnect
+      $iterm connect $input
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm Y] connect $net
+      lassign [$driver getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      utl::info FLW 187 [format "split %s after %s (%s): worst load slew %.0f ps" [$net getName] [$driver getName] $original $before]
+      incr split
+      set done 1
+    }
+    if {!$done} { lappend left [format "%s (%s, %.0f ps)" [$net getName] $original $before] }
   }
-  utl::info FLW 140 "drivers sized on the extracted load: $sized; nets that no stronger driver brings within $limit ps: [llength $left]"
+  utl::info FLW 186 "drivers sized on the extracted load: $sized; split: $split; nets that no stronger driver brings within $limit ps: [llength $left]"
   foreach entry $left { puts "  left over the slew limit: $entry" }
 }
 
