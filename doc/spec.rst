@@ -813,6 +813,16 @@ obstructions on every layer, so that nothing of this block is routed there. The 
 notch free on every routing layer and describes the L by an OVERLAP layer, because the parent must
 place its timer in the notch and reach the pins on the notch's inner edges.
 
+The middle of the deskew field is the most crowded routing of the block: every macro output of the
+twenty lanes crosses it toward the four ``selected_q`` register groups of the 20-to-4 select. On
+release 1.0's tree database the gaps between rows 2 and 3 and between rows 3 and 4, the channels of
+row 3 and the way east under the notch were 80 to 84% full on average, against 55 to 61% at the
+west and south edges (runs/signoff-eleventh.rst). Global routing then sends some nets that leave
+row 3's channels round the west and south edges, 400 um of wire for 100 um between the pins. This
+floorplan keeps that cause; the buffering ECO puts buffers along the routed path of every detoured
+two-pin net over the slew limit, about one each 120 um. Removing the cause needs wider gaps between
+the rows or a select distributed by row, a change of floorplan or architecture with its own review.
+
 Clock plan
 ----------
 

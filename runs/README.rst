@@ -6,7 +6,7 @@ OCV, 10% on the typical-only macros and the specification's uncertainty, with id
 the clock tree. Every figure that rests on the SRAM macros' typical-only views is an estimate.
 The RTL freeze and its area figures are recorded in `rtl-freeze <rtl-freeze.rst>`_. Trials fp1 to
 fp4 stop at global routing, where setup and hold are read with global-route parasitics.
-``signoff.csv`` holds the figures that sign-off recorded in the signoff-tenth run (``--record``).
+``signoff.csv`` holds the figures that sign-off recorded in the signoff-eleventh run (``--record``).
 
 .. list-table::
    :header-rows: 1
@@ -372,3 +372,21 @@ fp4 stop at global routing, where setup and hold are read with global-route para
      - 0
      - 122,280
      - 16,565 cells, 6,086 macros
+   * - `signoff-eleventh <signoff-eleventh.rst>`_ baseline: release 1.0's flow (618c849) built again to the first routing, and the ECO design session with the new steps on it (acd8aa9's stopped on a Tcl error; 4217ee7 and c9b8e21 ran, stopped before the ECO's routing)
+     - ECO design session, extracted
+     - -35.1 (SS, before the ECO)
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - 
+   * - `signoff-eleventh <signoff-eleventh.rst>`_ (SIGNOFF FAIL): started from a clean checkout of acd8aa9 with an empty build, moved to c9b8e21 before the ECO stage
+     - sign-off
+     - +34.0 (SS, extracted)
+     - 0
+     - +0.9 (FF, shift)
+     - 0
+     - 0
+     - 120,050
+     - 16,404 cells, 6,086 macros
