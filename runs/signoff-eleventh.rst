@@ -161,7 +161,7 @@ deskew field, where all 1,280 macro outputs cross toward the four ``selected_q``
 round the west and south edges, which are at 55 to 61%. The middle is full because of the 20-to-4
 select's structure: every macro output of every lane crosses the field to one place. Removing that
 cause is a change of the floorplan (wider gaps between the rows inside the locked outline, or a lower
-density for the select's cells), which needs trials at global routing that this session did not run,
+density for the select's cells), which needs trials at global routing that were not run,
 or of the architecture (a select distributed by row), which needs its own review before any RTL
 change, the RTL being frozen. This release keeps the cause and acts in the ECO on the nets that it
 makes miss their slew.
