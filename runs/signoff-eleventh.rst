@@ -1,5 +1,5 @@
 Eleventh full sign-off run: slew at each miss's cause (SIGNOFF FAIL)
-===================================================================
+====================================================================
 
 Against release 1.0 (commit fc7c19f), the run adds the seventh attempt on data slew, which acts on
 each class of miss where it arises: the port nets that case analysis holds get buffers placed by
