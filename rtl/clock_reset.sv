@@ -3,7 +3,9 @@
 // clk_core, which runs through reset so the divided domains see their own synchronous reset. After core
 // reset is released the counter parks at count 3 (both divided clocks stopped), restarts with both clocks
 // rising together eight clk_core edges after the release, and all three domains leave reset together
-// sixteen edges later, so the divider phase is the same after every reset.
+// sixteen edges later, so the divider phase is the same after every reset. The counter parks only after
+// a clk_div4 edge has found the clk_div4 domain already in reset, so even a reset of the minimum width
+// clears the clk_div4 registers, the MAC outputs among them, before the divided clocks stop.
 module clock_reset (
   input  logic clk_core,
   input  logic scan_clk,
@@ -44,6 +46,7 @@ module clock_reset (
   logic       div4_enable;
   logic       reg_released;
   logic       core_pin_released;
+  logic       div4_reset_taken;
 
   // clock root
   clock_mux u_root_mux (
@@ -92,7 +95,7 @@ module clock_reset (
 
   // divider counter
   assign restart = ~core_reset_sync & (release_count == RESTART_COUNT);
-  assign park = ~core_reset_sync & (release_count < RESTART_COUNT) & (divider_count == 2'd3);
+  assign park = ~core_reset_sync & (release_count < RESTART_COUNT) & (divider_count == 2'd3) & div4_reset_taken;
 
   always_comb begin
     if (restart) begin
@@ -133,6 +136,9 @@ module clock_reset (
   );
 
   // domain resets
+  // clk_div4 also takes the synchronized pin directly, one clk_core edge before reset_hold, so its first
+  // edge in reset comes at edge 3 to 6 after the pin falls and the edge that clears its registers at
+  // edge 7 to 10, before a minimum-width reset lets the counter park.
   always_ff @(posedge clk_core_tree) begin
     rst_core <= reset_hold;
   end
@@ -142,7 +148,15 @@ module clock_reset (
   end
 
   always_ff @(posedge clk_div4) begin
-    rst_div4 <= reset_hold;
+    rst_div4 <= reset_hold | core_reset_sync;
+  end
+
+  // Set by each clk_div4 edge that finds rst_div4 already high, which is the edge that clears the
+  // domain's registers; cleared by each clk_div4 edge outside reset.
+  always_ff @(posedge clk_core_tree) begin
+    if (div4_enable) begin
+      div4_reset_taken <= rst_div4;
+    end
   end
 
   // register clock and reset

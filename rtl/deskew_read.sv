@@ -155,10 +155,22 @@ module deskew_read
     end
   end
 
+  // The aligning decision applies the overflow bound itself: a lane that already holds 62 or more
+  // blocks written after its marker would wrap its 64 entries before the first decision in aligned
+  // operation could see it.
+  logic [19:0] full_at_align;
+
+  for (genvar p = 0; p < 20; p++) begin : g_full_at_align
+    logic [5:0] since;
+    assign since = captured_write_pointer[p] - captured_marker_address[p];
+    assign full_at_align[p] = (since >= 6'd62);
+  end
+
   assign all_fresh = &captured_marker_fresh;
   assign all_locked = &captured_marker_lock;
   assign all_settled = &captured_settled;
-  assign align_now = ~aligned_q & all_fresh & ~fresh_before_q & all_locked & (&lanes_present) & all_settled;
+  assign align_now = ~aligned_q & all_fresh & ~fresh_before_q & all_locked & (&lanes_present) & all_settled &
+                     ~(|full_at_align);
   assign lose = aligned_q & (~all_locked | ~all_settled | overflow_q);
   assign all_written = &(written | ~needed);
   assign go = ((aligned_q & ~lose) | align_now) & all_written;

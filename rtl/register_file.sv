@@ -226,8 +226,11 @@ module register_file (
         if (is_lane_relock) begin
           relock_request <= wdata_q[19:0];
         end
+        // A legal spacing write also drops marker lock on every lane, as a global relock does,
+        // so no lane in lock removes or passes a block at a slot that it did not lock to.
         if (is_spacing && spacing_legal) begin
           marker_spacing <= wdata_q[15:0];
+          relock_request <= '1;
         end
       end
     end

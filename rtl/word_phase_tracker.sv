@@ -373,9 +373,17 @@ module word_phase_tracker (
   always_ff @(posedge clk_core) begin
     if (rst_core | start_word) begin
       period_offset <= '0;
-      settled <= 1'b0;
     end else if (word_valid & (countdown_q == 4'd1)) begin
       period_offset <= offset_q;
+    end
+  end
+
+  // A lane stops counting as settled once its gap reaches the count that restarts the tracker, so
+  // a lane that stops delivering words ends the alignment at once, not at its first word after the gap.
+  always_ff @(posedge clk_core) begin
+    if (rst_core | start_word | (edges_q == 2'd3)) begin
+      settled <= 1'b0;
+    end else if (word_valid & (countdown_q == 4'd1)) begin
       settled <= settled | settles_q;
     end
   end
