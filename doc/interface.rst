@@ -266,7 +266,8 @@ their valid.
 The first word after every alignment is not presented. The descrambler starts that word from a
 cleared history instead of the 58 scrambled bits before it, so the first 58 payload bits of its
 block 0 descramble wrongly. The word is decoded as usual but not shown. The receive state runs
-through it (see Decoding), and a start in it gets no timestamp, no log entry and no sequence number.
+through it (see Decoding), and a start in it gets no timestamp, no log entry and no sequence number,
+and the word is not counted in DOUBLE_START_COUNT.
 
 Decoding
 ~~~~~~~~
@@ -286,7 +287,9 @@ PCS order. Every block is first given a receive type from its own contents and i
      - control sync header, block type 0x78
    * - C
      - control sync header and either block type 0x1E with every control code 0x00 or 0x06, or
-       block type 0x4B with O code 0 and valid control codes (0x00, 0x06 or 0x1E) in bytes 4 to 7
+       block type 0x4B with O code 0 and valid control codes (0x00, 0x06 or 0x1E) in bytes 4 to 7.
+       The check of the O code and of bytes 4 to 7 is stricter than the standard's R_TYPE, which
+       types a 0x4B block C by its block type alone.
    * - T
      - control sync header, a terminate type (0x87, 0x99, 0xAA, 0xB4, 0xCC, 0xD2, 0xE1 or 0xFF)
        with valid control codes after /T/, and a next block in PCS order of type S or C
@@ -374,15 +377,17 @@ therefore rises with the first word after alignment where that pair starts at on
 clk_div4 cycle after the last word of the pairs already started, at the earliest. ``mac_valid`` is
 never high while ``mac_aligned`` is low.
 
-The deskew aligns on a marker row once every lane is in block and marker lock and the word phase
-trackers of all four gasket lanes have settled. Block lock takes at most 66 x 64 blocks (54 us) per
+The deskew aligns on a marker row once every lane is in block and marker lock, the word phase
+trackers of all four gasket lanes have settled, and every lane holds fewer than 62 blocks written
+after its marker of that row. Block lock takes at most 66 x 64 blocks (54 us) per
 lane with ``LOCK_CANDIDATES`` at 1, marker lock at most two marker periods more, and a tracker
 settles 8,359 to 17,575 words (13.0 to 27.3 us) after its first word. After a reset the first word
 is therefore presented within about 54 us plus two marker periods of a running line. A relock does
-not restart the trackers. Alignment is lost after a relock, a loss of lock, a tracker restart (a gap
-of three or more cycles between two words of one gasket lane) or a lane holding 62 unread blocks,
-and ``mac_valid`` is then low until the lanes are aligned again. A word is presented complete and
-correct or not at all.
+not restart the trackers. Alignment is lost after a relock (a MARKER_SPACING write included), a
+loss of lock, a gap of three cycles without a word on one gasket lane or a lane holding 62 unread
+blocks, and ``mac_valid`` is then low until the lanes are aligned again. A gasket lane stops
+counting as settled at the third cycle of such a gap, and its tracker restarts at the next word
+and must settle again. A word is presented complete and correct or not at all.
 
 Timestamp
 ---------
@@ -419,7 +424,7 @@ Every access is a four-phase handshake on clk_reg. The requester raises ``reg_re
 drops ``reg_req`` for at least one clk_reg cycle before the next access. ``reg_ack`` is high for
 one cycle. ``reg_err`` is high in the same cycle when the access was refused (no effect), or when
 a reset caught it and its outcome is unknown. ``reg_rdata`` is valid with the ``reg_ack`` of a
-read and 0 in every other cycle. While both sides are out of reset, every access is acknowledged
+read and 0 in every other cycle. A read answered with ``reg_err`` returns 0. While both sides are out of reset, every access is acknowledged
 within 12 clk_reg cycles of the edge that samples ``reg_req``, log reads included.
 
 LOG_WRITE_POINTER, LOG_READ_POINTER and LOG_FILL are served on clk_reg, from the read pointer, which
@@ -461,7 +466,8 @@ Register map
      - MARKER_SPACING
      - RW
      - 16384
-     - [15:0] blocks per lane from one marker to the next. A write outside 128 to 16384 is refused.
+     - [15:0] blocks per lane from one marker to the next. A write whose 32-bit value lies outside
+       128 to 16384 is refused.
    * - 0x0004
      - STATUS
      - RO
@@ -491,7 +497,8 @@ Register map
      - LOG_OVERFLOW_COUNT
      - RO
      - 0
-     - [15:0] entries dropped on a full log, saturating, cleared by either reset
+     - [15:0] entries dropped on a full log while log_enable is 1, saturating, cleared by either
+       reset
    * - 0x0100 + 8p
      - LANE_STATUS(p)
      - RO
@@ -501,7 +508,8 @@ Register map
      - LANE_SLIP(p)
      - RO
      - 0
-     - [6:0] sync header position in the lane's 66-bit gearbox
+     - [6:0] position of a sync header's first bit, modulo 66, in the bits the lane has taken since
+       reset, counting the first bit taken (from the word sampled at clk_core edge 27) as 0
    * - 0x0100 + 8p + 2
      - LANE_MARKER_OFFSET(p)
      - RO
@@ -528,9 +536,9 @@ and LOG_OVERFLOW_COUNT are cleared by either reset, and ``rst_reg_n`` changes no
 Here p is the physical lane, 0 to 19. Every other address, including 0x0100 + 8p + 5 to 7, is
 unmapped. An access to an unmapped address and a write to an RO register are refused with
 ``reg_err``, have no effect and return 0. A write to LANE_RELOCK or CONTROL[1] starts the relock in
-the cycle the write is executed. A write of MARKER_SPACING applies at once, so lanes in lock see
-their next marker slot at the new spacing. Software writes it while the lanes are out of marker
-lock, or follows it with a global relock.
+the cycle the write is executed. A legal write of MARKER_SPACING relocks every lane in the same way,
+so the alignment is lost and every lane looks for its markers again at the new spacing. A refused
+write changes nothing.
 
 Timestamp log
 -------------
@@ -588,10 +596,12 @@ the pin is released, the release is synchronized into clk_core in two stages. Th
 on to the low phase of both divided clocks and holds there until eight clk_core edges after the
 synchronized release, where both rise together, and all three domains leave reset together 16
 clk_core cycles after that. Counting the first clk_core edge after the pin rises as edge 1, the
-divided clocks restart at edge 10 and the three domain resets are released at edge 26. The restart
-is the first rising edge of ``clk_div4_out`` after the release that ends a rise-to-rise interval
-longer than 4 ns. Earlier rising edges after the release are not fixed, because the divider keeps
-running until the release has passed the synchronizer. The testbench figure ``divider_phase`` is the
+divided clocks restart at edge 10 and the three domain resets are released at edge 26. After a
+pulse of eight clk_core cycles or more, the restart is the first rising edge of ``clk_div4_out``
+after the release that ends a rise-to-rise interval longer than 4 ns, an interval of 8 to 11 ns.
+After a pulse of n cycles (n from 4 to 7) that interval is n to n + 3 ns, because the divider runs
+until a clk_div4 edge has reset the clk_div4 registers. Earlier rising edges after the release are
+not fixed, because the divider keeps running until the release has passed the synchronizer. The testbench figure ``divider_phase`` is the
 number of clk_core cycles from the pin release to the restart, and it must be the same after every
 reset.
 
@@ -656,7 +666,7 @@ which is edge 1, as under Resets.
        write. A start presented at an earlier clk_div4 edge is judged against the old pointer, and
        on a full log it is dropped and counted. A start presented at or after the edge that takes
        the pointer finds the released entries.
-   * - A start on a full log
+   * - A start on a full log with log_enable 1
      - The entry is dropped, LOG_OVERFLOW_COUNT rises by one and the sequence number still
        advances. The MAC gets the word and its timestamp as usual.
    * - Write to CONTROL[0] (log_enable) as a start is logged
@@ -677,7 +687,8 @@ which is edge 1, as under Resets.
        core changes CONTROL, MARKER_SPACING and LOG_READ_POINTER only by a reset (see the reset
        rows below).
    * - Relock during a register read
-     - A relock is started only by a write to LANE_RELOCK or CONTROL[1], and the port executes
+     - A relock is started only by a write to LANE_RELOCK or CONTROL[1] or a legal write of
+       MARKER_SPACING, and the port executes
        that write before it takes the next request. A later read therefore sees the relock
        started: STATUS[2:0] and the lock bits of the relocked lanes read 0, and their
        LANE_BIP_ERRORS count again from 0, until the lanes lock and align again. Changes that the
@@ -728,7 +739,12 @@ which is edge 1, as under Resets.
        ready, that is once both resets have ended and the port has seen its returning acknowledge
        low. The outcome is unknown. A write the request carried has taken effect once in full or
        not at all, and it is never executed again, so software reads the register back where the
-       outcome matters. A request dropped during the reset gets no answer.
+       outcome matters. A request dropped during the reset gets no answer. Where ``rst_core_n`` is
+       asserted too, a request that the port has not taken, whether it was up when ``rst_reg_n``
+       began or was raised during it, is answered with ``reg_ack`` and ``reg_err`` by the rule for a
+       request while ``rst_core_n`` is asserted for as long as the port sees that pin low, at
+       clk_reg edge 4 after ``rst_reg_n`` rises at the earliest. Only a request taken before
+       ``rst_reg_n`` began waits until both resets have ended.
    * - Request raised after a reset began
      - This covers a request raised after the port's ``rst_reg_n`` reset began, also while the pin
        is still low or the synchronizer still holds the port after the release (for example in
@@ -746,10 +762,11 @@ which is edge 1, as under Resets.
        entry, and their sequence numbers are skipped. The log takes entries again within 85 ns of
        the pin's rise.
    * - ``rst_core_n`` alone during traffic
-     - The clk_core registers are reset from clk_core edge 5 and the divided domains by edge 11,
+     - The clk_core registers are reset from clk_core edge 5 and the divided domains by edge 10,
        so gasket words are ignored from edge 5 and the blocks in flight are lost. The
        ``mac_*`` outputs read 0 from the clk_div4 edge that follows the clk_div4 domain's reset,
-       edge 8 to 11 depending on the divider's phase, and a word presented before then is whole.
+       edge 7 to 10 depending on the divider's phase, for a pulse of the minimum four cycles as
+       for a longer one, and a word presented before then is whole.
        The control registers and the log are reset. The clk_reg side answers every request with
        ``reg_err`` while the pin is asserted, and holds requests raised after it rises until the
        core side is out of reset. After the release the first gasket word taken is the one

@@ -160,9 +160,11 @@ Lock
 
 Block lock tests ``LOCK_CANDIDATES`` (W) neighbouring header positions at once. A position fails at
 its first invalid header, and when all W have failed the search moves on by W bits. The first
-position to show 64 valid headers in a row becomes the block boundary. In lock, 16 invalid headers
-within a window of 64 blocks drop the lock and the search starts again one bit later. A relock
-restarts the search at the current position.
+position to show 64 valid headers in a row becomes the block boundary. In lock the blocks are
+counted in windows of 64 that follow one another from lock, as the sh_cnt and sh_invld_cnt counts
+of the standard's lock state diagram do. 16 invalid headers within one window drop the lock and the
+search starts again one bit later, so 16 spread across a window boundary do not. A relock restarts
+the search at the current position.
 
 Marker lock compares every block against the 20 lane encodings of IEEE 802.3 Clause 82
 (Table 82-2). A marker is a control block with bytes M0 M1 M2 BIP3 M4 M5 M6 BIP7, where M4 to M6
@@ -254,7 +256,9 @@ The deskew aligns at the decision for P0 when all of these hold:
 * the last of the 20 markers of one marker row was removed (at its write edge c + 8) at an edge no
   later than P0 - 5 and not by P0 - 9,
 * all 20 lanes are in marker lock and each of the 20 PCS lane numbers is present once,
-* all four word phase trackers are settled.
+* all four word phase trackers are settled,
+* every lane holds fewer than 62 blocks written after its marker of that row (write pointer minus
+  marker address).
 
 Otherwise it waits for the next marker row. At alignment, row 0 of every lane is the first data
 block after that marker (its marker address). Word w holds the blocks 8w to 8w + 7 in PCS order,
@@ -263,8 +267,13 @@ row 0 and its look-ahead block is PCS lane 8 of row 0. A row fills two and a hal
 count continues across removed marker rows. The first pair may start at the aligning decision
 under the same rule.
 
-Alignment is lost when a lane leaves marker lock, when a tracker restarts, or when a lane holds 62
-or more unread blocks. Pairs already started finish. The aligned flag reaches ``mac_aligned``
+The last rule applies the overflow bound to the aligning decision itself. Beyond the supported skew
+a lane can hold 63 blocks there and write its 64th before the next decision, which overwrites row 0
+while the 6-bit fill of the aligned check reads 0.
+
+Alignment is lost when a lane leaves marker lock, when a gasket lane stops counting as settled, or
+when a lane holds 62 or more unread blocks. A relock, which a MARKER_SPACING write also makes, drops
+marker lock on every lane it covers. Pairs already started finish. The aligned flag reaches ``mac_aligned``
 through four clk_div4 registers in ``mac_gearbox`` and the output register, the same 16 ns as from a
 pair start to its word, so the MAC never sees a word while ``mac_aligned`` is low.
 
@@ -398,10 +407,13 @@ The sequence after ``rst_core_n`` is:
 
 #. The pin is synchronized into clk_core by two flops (``core_reset_sync``).
 #. While ``core_reset_sync`` is asserted the counter keeps running and all three domain resets are
-   asserted, so the divided domains see edges for their own synchronous reset. The clk_core gate
-   is open throughout.
+   asserted, so the divided domains see edges for their own synchronous reset. clk_div4's reset
+   register takes ``core_reset_sync`` itself as well as the hold that follows it, one edge before
+   the other domains. The clk_core gate is open throughout.
 #. At the edge R where ``core_reset_sync`` deasserts, the counter runs on until ``cnt`` is 3 and
-   parks there, where neither divided gate passes an edge.
+   parks there, where neither divided gate passes an edge. It parks only once a clk_div4 edge has
+   found clk_div4's reset already asserted (``div4_reset_taken``), which is the edge that resets
+   the clk_div4 registers.
 #. At edge R + 8 it restarts, and both divided clocks rise together.
 #. All three domain resets are released together at edge R + 24.
 
@@ -416,6 +428,16 @@ least one full clk_div4 period. From the restart to R + 24 every domain sees at 
 own edges in reset (clk_div4 at R + 8, 12, 16 and 20), and clk_div4_out keeps toggling through the
 reset except during the park. A new assertion during the park or the hold returns to the reset
 state without a short cycle, because the counter only ever pauses and never skips a count.
+
+The park condition matters for a pulse of the minimum four clk_core cycles, where
+``core_reset_sync`` is asserted for only four edges and holds exactly one clk_div4 edge. Counting
+from the first edge that samples the pin low, that clk_div4 edge comes at edge 3 to 6 and loads
+clk_div4's reset, and the clk_div4 registers, the MAC outputs among them, are reset at the next
+clk_div4 edge, edge 7 to 10. Without the condition the counter could park right after the first of
+those edges, and the MAC outputs would keep their last word until the restart. The next clk_div4 edge
+comes by edge 10, so the counter still reaches 3 by R + 7 and the restart keeps its place. The
+rise-to-rise interval that ends at the restart is n to n + 3 ns after a pulse of n cycles (n from 4
+to 7), and 8 to 11 ns after a pulse of eight cycles or more.
 
 Seen from the pins, R is the second clk_core edge after ``rst_core_n`` rises, the restart is the
 tenth and the domains leave reset at the 26th. The testbench prints the clk_core cycles from the
