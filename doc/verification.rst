@@ -49,7 +49,17 @@ Checks made in every run:
    * - ``+test=core_reset``
      - ``rst_core_n`` alone at each divider phase in mid-traffic, re-asserted in the park and the
        hold; a request in flight at each reset, an access in the first cycle after it, registers
-       at reset values, realignment with equal latency
+       at reset values, realignment with equal latency. Then the minimum pulse, low for 4.0 to 4.6
+       ns so that exactly four clk_core edges sample it, at each of the four divider phases, each
+       into aligned traffic with the gasket running on. Its release therefore also comes at each
+       phase. After each, CONTROL and MARKER_SPACING read their reset values and the restart comes
+       at edge 10 of the rise. It is taken there as the first ``clk_div4_out`` rise at or after edge
+       10, because the interval that ends at it can be a plain 4 ns after so short a pulse. At every
+       core reset, counting the first clk_core edge that samples the pin low as edge 1, the clk_div4
+       domain takes the reset at the first ``clk_div4_out`` rise at or after edge 3. The next rise
+       must come at edge 7 to 10, and every ``mac_*`` output must read 0 from it until
+       ``mac_aligned`` rises again after the domains have left reset. The core resets of
+       ``reg_reset`` are checked the same way.
    * - ``+test=reg_reset``
      - ``rst_reg_n`` alone in mid-traffic; a MARKER_SPACING write cut at 0 to 7 cycles after the
        request, dropped or held through the reset; a held write with ``rst_core_n`` following;
@@ -393,10 +403,9 @@ Not checked
   reset, and one still held after its ``reg_ack``; a log-pointer access taken on the first or
   second clk_reg edge of ``rst_core_n``; the LOG_READ_POINTER refusal for three clk_reg cycles after
   the port is ready again following ``rst_core_n``; the first gasket word after the release
-  (clk_core edge 27); ``mac_*`` reading 0 from clk_core edge 8 to 11 of a reset; the log taking
-  entries again within 85 ns of ``rst_reg_n``; a LOG_READ_POINTER write taken less than four
-  clk_reg cycles after the last pointer was sent, whose pointer waits for the fourth cycle; and
-  releases of ``rst_core_n`` at the divider's other three phases.
+  (clk_core edge 27); the log taking entries again within 85 ns of ``rst_reg_n``; and a
+  LOG_READ_POINTER write taken less than four clk_reg cycles after the last pointer was sent,
+  whose pointer waits for the fourth cycle.
 - The edges and windows above were worked out from the RTL and a short simulation of the clock,
   reset and register-port units alone, with no metastability modelled.
 
@@ -410,7 +419,9 @@ Known weaknesses
   because where the parity restarts after a bad marker is not specified.
 - ``mac_gbps`` is exact only at 0 ppm and a marker spacing of 128.
 - Resets two to four of ``core_reset`` come with traffic on the line but before the MAC has
-  aligned again.
+  aligned again, and so do the core resets of ``reg_reset``. The bus is 0 already at those resets,
+  so a ``mac_*`` output that cleared later than the edge found from ``clk_div4_out`` would not
+  show there. Only the first long reset and the four minimum pulses can catch it.
 - The second boundary in the timestamp runs is timed 36 us into the run, so a run whose alignment
   took longer would fail on coverage of that case.
 - The exact timestamp check follows the specification, while the reference model in ``model/``

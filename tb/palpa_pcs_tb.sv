@@ -273,27 +273,79 @@ module palpa_pcs_tb;
   always @(rst_core_n) begin
     if (!rst_core_n) begin
       core_in_reset = 1;
-      for (int g = 0; g < 4; g++) tracker_trusted[g] = 0;
     end else begin
       core_in_reset = 0;
       core_release_edge = longint'($floor($realtime / period_ns));
     end
   end
 
+  // MAC outputs quiet from the clearing edge of a core reset until the lanes align again
+  bit quiet_until_aligned = 0;
+  real div4_rise_ns = -1.0;
+  real div4_previous_rise_ns = -1.0;
+
+  always @(posedge clk_div4_out) begin
+    div4_previous_rise_ns = div4_rise_ns;
+    div4_rise_ns = $realtime;
+  end
+
+  // Only a rise of mac_aligned after the domains leave reset, at edge 26 of the release, ends the quiet
+  // check, so a word left on the bus at the clearing edge or during the reset is caught by it
+  always @(negedge clk_div4_out) begin
+    if (quiet_until_aligned && mac_aligned && rst_core_n
+        && $realtime > real'(core_release_edge + 26) * period_ns) begin
+      monitor.quiet = 0;
+      quiet_until_aligned = 0;
+    end
+  end
+
+  // Edges of a core reset are counted from the first clk_core edge that samples the pin low (edge 1). The
+  // clk_div4 domain takes the reset at the first clk_div4_out rise at or after edge 3, and every mac_*
+  // output reads 0 from the next rise, which must be edge 7 to 10. clk_div4_out is sampled a quarter
+  // period after each clk_core edge, inside its high phase, so a rise never shares a time step with the
+  // sample. From that edge the monitor takes every sampled bus as quiet until mac_aligned rises again.
+  task automatic watch_core_reset();
+    real fall_ns = $realtime;
+    int taken = 0;
+    int cleared = 0;
+    #(($floor(fall_ns / period_ns) + 1.25) * period_ns - fall_ns);
+    for (int edge_number = 1; edge_number <= 20 && cleared == 0; edge_number++) begin
+      if (edge_number >= 3 && clk_div4_out) begin
+        if (taken == 0) taken = edge_number;
+        else cleared = edge_number;
+      end
+      if (cleared == 0) #(period_ns);
+    end
+    $display("[%0t] core reset at %0.3f ns: clk_div4 takes it at edge %0d, mac_* 0 from edge %0d", $realtime, fall_ns,
+             taken, cleared);
+    if (cleared == 0)
+      fail($sformatf("core reset at %0.3f ns: fewer than two clk_div4_out rises at edges 3 to 20", fall_ns));
+    else if (cleared < 7 || cleared > 10)
+      fail($sformatf("core reset at %0.3f ns: clk_div4 takes it at edge %0d and clears the mac_* outputs at edge %0d, 7 to 10 expected",
+                     fall_ns, taken, cleared));
+    monitor.quiet = 1;
+    monitor.clear_after_reset();
+    quiet_until_aligned = 1;
+
+    // A word presented before the clearing edge keeps its timestamp, whose snapshot came before the fall,
+    // so the tracker prediction is dropped only here
+    for (int g = 0; g < 4; g++) tracker_trusted[g] = 0;
+  endtask
+
+  task automatic core_pin_low();
+    rst_core_n = 1'b0;
+    fork
+      watch_core_reset();
+    join_none
+  endtask
+
   // Resets
   task automatic assert_core_reset(input int phase);
     @(posedge clk_div4_out);
     wait_core(phase);
     #(period_ns / 4.0);
-    rst_core_n = 1'b0;
+    core_pin_low();
     core_assert_ns = $realtime;
-    fork
-      begin
-        #(16.0 * period_ns);
-        monitor.quiet = 1;
-        monitor.clear_after_reset();
-      end
-    join_none
   endtask
 
   // Release at a fixed distance from a clk_div4 edge, then count clk_core edges to the restart, the first
@@ -302,7 +354,6 @@ module palpa_pcs_tb;
     real release_edge;
     real previous;
     real rise;
-    int phase;
     @(posedge clk_div4_out);
     release_edge = $realtime;
     #(period_ns / 4.0);
@@ -316,21 +367,60 @@ module palpa_pcs_tb;
       @(posedge clk_div4_out);
       rise = $realtime;
     end
+    restart_seen(int'((rise - release_edge) / period_ns));
+  endtask
 
-    // Every gasket lane pauses for four edges once the domains are out of reset, so that every tracker
-    // restarts on a known word
+  // Divider phase of each reset. Every gasket lane pauses for four edges once the domains are out of
+  // reset, so that every tracker restarts on a known word.
+  task automatic restart_seen(input int phase);
     fork
       begin
         wait_core(26);
         line.pause_edges = 4;
       end
     join_none
-    phase = int'((rise - release_edge) / period_ns);
     resets += 1;
     $display("[%0t] reset %0d: clk_div4_out restart %0d clk_core cycles after the release", $realtime, resets, phase);
     if (divider_phase_first < 0) divider_phase_first = phase;
     else if (phase != divider_phase_first)
       fail($sformatf("divider phase %0d after reset %0d, %0d after the first", phase, resets, divider_phase_first));
+  endtask
+
+  // Minimum-width pulse, low for 4.0 to 4.6 clk_core periods from a quarter period after an edge, so that
+  // exactly four clk_core edges sample it low. After a pulse this short the interval that ends at the
+  // restart can be a plain 4 ns, so the restart is taken as the first clk_div4_out rise at or after edge
+  // 10 of the rise, sampled as in watch_core_reset, and it must come at edge 10.
+  task automatic pulse_core_reset(input int phase);
+    real width;
+    real release_ns;
+    int restart = 0;
+    @(posedge clk_div4_out);
+    wait_core(phase);
+    #(period_ns / 4.0);
+    width = (4.0 + 0.6 * real'(random_below_tb(1001)) / 1000.0) * period_ns;
+    core_pin_low();
+    core_assert_ns = $realtime;
+    #(width);
+    rst_core_n = 1'b1;
+    release_ns = $realtime;
+    #(($floor(release_ns / period_ns) + 10.25) * period_ns - release_ns);
+    for (int edge_number = 10; edge_number <= 16 && restart == 0; edge_number++) begin
+      if (clk_div4_out) restart = edge_number;
+      else #(period_ns);
+    end
+    $display("[%0t] minimum core reset of %0.3f ns at phase %0d: restart at edge %0d of the rise, %0.3f ns after the rise before it",
+             $realtime, width, phase, restart, div4_rise_ns - div4_previous_rise_ns);
+    if (restart == 0) fail("no clk_div4_out rise at edges 10 to 16 after a minimum core reset");
+    restart_seen(restart);
+
+    // The release comes before the clearing edge, so the settling check starts where the trackers do, at
+    // edge 27 of the rise
+    fork
+      begin
+        wait_core(17);
+        trackers_started_ns = $realtime;
+      end
+    join_none
   endtask
 
   task automatic power_on();
@@ -603,15 +693,37 @@ module palpa_pcs_tb;
     expect_tracker_restart("a one-cycle slip of gasket lane 0");
   endtask
 
+  // Access from the first clk_reg cycle after the release
+  task automatic access_after_core_reset();
+    bit acked;
+    bit err;
+    logic [31:0] rdata;
+    int latency;
+    bit served = 0;
+    real start = $realtime;
+    while (!served) begin
+      port.access(0, ADDR_ID, '0, acked, err, rdata, latency);
+      if (!acked) fail("access after core reset got no answer");
+      else if (!err) begin
+        served = 1;
+        if (rdata != ID_VALUE) fail($sformatf("ID reads %08h after core reset", rdata));
+      end
+      if ($realtime - start > 500.0) begin
+        fail("register port still refusing 500 ns after core reset");
+        served = 1;
+      end
+    end
+    port.latency_check = 1;
+    $display("[%0t] register port serving %0.1f ns after the release", $realtime, $realtime - start);
+  endtask
+
   // rst_core_n alone in mid-traffic, asserted at every divider phase
   task automatic run_core_reset();
     bit acked;
     bit err;
     logic [31:0] rdata;
     int latency;
-    bit served;
-    real start;
-    watchdog_ns = 150000.0;
+    watchdog_ns = 240000.0;
     line_defaults(6);
     line.mode = MODE_RANDOM;
     line.start(seed);
@@ -657,28 +769,11 @@ module palpa_pcs_tb;
         rst_core_n = 1'b1;
         wait_core(round == 1 ? 5 : 15);
         #(period_ns / 4.0);
-        rst_core_n = 1'b0;
+        core_pin_low();
         wait_core(30);
       end
       release_core_reset();
-
-      // Access from the first clk_reg cycle after the release
-      served = 0;
-      start = $realtime;
-      while (!served) begin
-        port.access(0, ADDR_ID, '0, acked, err, rdata, latency);
-        if (!acked) fail("access after core reset got no answer");
-        else if (!err) begin
-          served = 1;
-          if (rdata != ID_VALUE) fail($sformatf("ID reads %08h after core reset", rdata));
-        end
-        if ($realtime - start > 500.0) begin
-          fail("register port still refusing 500 ns after core reset");
-          served = 1;
-        end
-      end
-      port.latency_check = 1;
-      $display("[%0t] register port serving %0.1f ns after the release", $realtime, $realtime - start);
+      access_after_core_reset();
 
       // Reset values, while the gasket delivers no words
       reg_expect(ADDR_CONTROL, 32'h1, 32'hFFFF_FFFF, "CONTROL after core reset");
@@ -694,13 +789,26 @@ module palpa_pcs_tb;
       reg_refused(1, ADDR_MARKER_SPACING, 32'd100, "marker spacing of 100");
 
       // Back to traffic
-      monitor.quiet = 0;
       line.silent = 0;
       trackers_started_ns = $realtime;
       program_spacing(spacing);
     end
     wait_tracking(40000.0, "the last core reset");
     wait_starts(20);
+
+    // Minimum pulses at every divider phase, each into aligned traffic with the gasket running on
+    for (int phase = 0; phase < 4; phase++) begin
+      reg_write(ADDR_CONTROL, 32'h0);
+      if (!tracking()) fail($sformatf("traffic not aligned before the minimum core reset at phase %0d", phase));
+      port.latency_check = 0;
+      pulse_core_reset(phase);
+      access_after_core_reset();
+      reg_expect(ADDR_CONTROL, 32'h1, 32'hFFFF_FFFF, "CONTROL after a minimum core reset");
+      reg_expect(ADDR_MARKER_SPACING, 32'd16384, 32'hFFFF_FFFF, "MARKER_SPACING after a minimum core reset");
+      program_spacing(spacing);
+      wait_tracking(40000.0, "a minimum core reset");
+      wait_starts(5);
+    end
   endtask
 
   // rst_reg_n alone: around the core-side write of a request, and in mid-traffic
@@ -854,21 +962,13 @@ module palpa_pcs_tb;
       #(reg_period_ns / 4.0);
       rst_reg_n = 1'b1;
       #(real'(offset) * reg_period_ns);
-      rst_core_n = 1'b0;
-      fork
-        begin
-          #(16.0 * period_ns);
-          monitor.quiet = 1;
-          monitor.clear_after_reset();
-        end
-      join_none
+      core_pin_low();
       wait_core(60);
       release_core_reset();
       port.access(0, ADDR_MARKER_SPACING, '0, acked, err, rdata, latency);
       while (acked && err && $realtime - rst_reg_assert_ns < 2000.0)
         port.access(0, ADDR_MARKER_SPACING, '0, acked, err, rdata, latency);
       port.latency_check = 1;
-      monitor.quiet = 0;
       if (!acked || err || rdata != 32'd16384)
         fail($sformatf("MARKER_SPACING after a held write and rst_core_n: acked %0d, err %0d, value %0d (offset %0d)",
                        acked, err, rdata, offset));
