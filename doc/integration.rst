@@ -235,16 +235,21 @@ together at a fixed edge. All three domains then leave reset together on one lat
    * - clk_core 2
      - pin low passes the synchronizer
      -
+   * - clk_core 3 to 6
+     - clk_div4's reset register takes the reset at a clk_div4 edge
+     -
    * - clk_core 5
      - clk_core registers reset, gasket words ignored, blocks in flight lost
      -
    * - clk_core 6 or 7
      - clk_div2 registers reset
      -
-   * - clk_core 8 to 11
-     - clk_div4 registers reset, every ``mac_*`` output 0 (the edge depends on the divider's
-       phase)
-     - from 16 ns after the fall
+   * - clk_core 7 to 10
+     - clk_div4 registers reset at the next clk_div4 edge, every ``mac_*`` output 0 (the edge
+       depends on the divider's phase, and a pulse of the minimum four cycles gives the same edge)
+     - every ``mac_*`` output 0 from the ``clk_div4_out`` rise after the first one at or after edge
+       3, which must be edge 7 to 10, until ``mac_aligned`` rises again; four-cycle pulses at each
+       divider phase
    * - clk_reg 3 after the fall
      - the register port acts on the pin
      - refusals within 4 cycles
@@ -252,11 +257,12 @@ together at a fixed edge. All three domains then leave reset together on one lat
      - pin high passes the synchronizer
      -
    * - clk_core 3 to 9
-     - counter runs to count 3 and holds, both divided clocks low
+     - counter runs to count 3 and holds, both divided clocks low, once a clk_div4 edge has reset
+       the clk_div4 registers
      - no short interval
    * - clk_core 10
      - both divided clocks rise together (the restart)
-     - ``divider_phase``
+     - ``divider_phase``, also after four-cycle pulses at each divider phase
    * - clk_core 26
      - all three domain resets released
      -
@@ -285,12 +291,13 @@ What each port does:
      - Not sampled for any new read pair.
      - Sampled again for the first read pair after the lanes align.
    * - ``clk_div4_out``
-     - Keeps running at 4 ns with a 2 ns high phase. The counter is never cleared, so no interval
-       is shortened.
+     - Keeps running at 4 ns with a 0.5 ns high phase. The counter is never cleared, so no
+       interval is shortened.
      - Held low from the count of 3 until the restart at edge 10, so the rise-to-rise interval
-       that ends there is 8 to 11 ns. Every interval after it is 4 ns.
+       that ends there is 8 to 11 ns after a pulse of eight clk_core cycles or more, and n to
+       n + 3 ns after a pulse of n cycles (4 to 7). Every interval after it is 4 ns.
    * - ``mac_*``
-     - 0 from clk_core edge 8 to 11. A word presented before then is whole, with its timestamp. A
+     - 0 from clk_core edge 7 to 10. A word presented before then is whole, with its timestamp. A
        frame under way is cut at a word boundary, and ``mac_aligned`` falls with the outputs.
      - 0 until the lanes align again, after the trackers have settled and every lane is in block
        and marker lock (see the interface document, Alignment).
