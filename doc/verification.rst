@@ -55,7 +55,14 @@ Checks made in every run:
        request, dropped or held through the reset; a held write with ``rst_core_n`` following;
        the log emptied, settings and BIP counts kept
    * - ``+test=relock_skew``
-     - 56-block skew, lane numbers and slips, global and single-lane relock with the skew moved
+     - 56-block skew, lane numbers and slips, global and single-lane relock with the skew moved.
+       MARKER_SPACING is then written as 131, and again as 128, while every lane is in lock. The
+       write is acknowledged about 30 ns before the latest lane's next marker and a global relock is
+       requested just after that marker, and every word presented up to the relock is checked as
+       usual. Last, a relock widens the skew to 62.8 blocks between the markers of a row, so that
+       the earliest lane holds 62 or 63 blocks written after its marker when the row's last marker
+       is removed. ``mac_aligned`` must stay low until two marker rows after every lane has locked
+       (STATUS reads 0x6), and the lanes align again once the skew is back within 56 blocks.
    * - ``+test=errors``
      - invalid headers on data, control and start blocks, /E/ blocks, bad types and codes, exact
        BIP counts, a corrupted and a missing marker, lock loss after 16 invalid headers in 64 and
@@ -70,11 +77,18 @@ Checks made in every run:
        write or before the log can take the sent pointer, none dropped after it must have)
    * - ``+test=terminate``
      - terminates in every byte and word slot followed by each block kind, including an E block as
-       the look-ahead of slot 7; a silent gasket lane must drop alignment until the trackers settle
+       the look-ahead of slot 7; a silent gasket lane must drop alignment until the trackers settle.
+       Then the gasket lane of the earliest PCS lane stops for 2.2 us, a few words after its five
+       streams delivered the markers of a row, while the other three run on. ``mac_aligned`` must be
+       low in the word presented 31 ns after that lane's last word, stay low through the silence,
+       which holds the next marker row of the other 15 lanes, and rise again only once the restarted
+       tracker can have settled. The lane stops counting as settled at edge c + 7 after its last
+       word c, the edge at which a word after a gap of three would have restarted its tracker. The
+       words not delivered are lost, so its streams go on from the line's present bit.
    * - ``+test=errors +seed=4 +spacing=160 +late_physical=7``
      - the latest lane alone on one physical lane, two blocks behind the rest
    * - ``+test=relock_skew +ppm=60 +seed=5``
-     - relock at a rate offset
+     - relock at a rate offset, with the MARKER_SPACING writes and the widened skew above
 
 The MAC bus is sampled as the MAC samples it, on the rising edge of ``clk_div4_out``. The monitor
 takes the bus as it stood just before each rise, which holds the word presented at the rise before.
@@ -343,6 +357,28 @@ Checks seen to fail
      - a copy of the RTL whose overflow count wraps at 512
    * - shift mode with ``scan_clk`` low
      - mutant 15 of the draw on commit 1780778: every run fails with 24 rises of ``clk_div4_out``
+   * - words around a MARKER_SPACING write in lock (relock_skew)
+     - commit 0d640e9 with ``rtl/register_file.sv`` of commit 9300d91, whose spacing write does not
+       relock the lanes: both relock_skew runs fail at the write of 131, with ``block 81452 (slot 4
+       of the word, lane 12) is fefefefefefefefe/ff, expected 53d543950864a6b6/00`` and ``block
+       87049 (slot 1 of the word, lane 9) is fefefefefefefefe/ff``. In a copy of the bench without
+       the write of 131, the write of 128 fails both runs the same way (``block 81431 (slot 7 of
+       the word, lane 11) is fefefefefefefefe/ff`` and ``block 87029``). The RTL of commit 0d640e9
+       passes.
+   * - no alignment while a lane holds 62 or more blocks (relock_skew)
+     - commit 0d640e9 with ``rtl/deskew_read.sv`` of commit 9300d91, whose aligning decision asks
+       only for fewer than 64 blocks after the marker: both relock_skew runs fail with ``mac_aligned
+       high while a lane holds 62 or more blocks written after its marker``. The RTL of commit
+       0d640e9 passes.
+   * - fall of ``mac_aligned`` after the last word of a silent gasket lane, and no alignment in the
+       silence (terminate)
+     - commit 0d640e9 with ``rtl/word_phase_tracker.sv`` of commit 9300d91, which clears settled
+       only at the lane's next word: the terminate run fails with ``mac_aligned still high in the word
+       presented 35.0 ns after the last word of silent gasket lane 1``. In a copy of the bench
+       without that check and without the one-UI timestamp check, the same RTL loses the alignment
+       by overflow, aligns again 1.68 us into the silence and fails with ``mac_aligned high during
+       the silence of gasket lane 1``, followed by words that match no sent blocks. The RTL of commit
+       0d640e9 passes.
    * - IR feed points current (``make power-sources-check``)
      - the feed-point file generated before the notch's corridors (commit e2a7674), checked on the
        floorplan of commit df32213: fails with one VDD and two VSS points that no M7 strap reaches
@@ -418,6 +454,14 @@ Known weaknesses
   and the bench does not read them.
 - The one-UI fallback after a restart by crossed bounds stays until the specification and the
   design agree on which word restarts the tracker.
+- The MARKER_SPACING writes in the relock_skew runs are placed by the port's latency when idle,
+  about 50 ns from the call to the acknowledge, and the run fails when the acknowledge comes less
+  than 20 ns before the marker. Only the latest lane's next marker is aimed at, at one distance.
+- The widened skew is checked at 62.8 blocks only. That the deskew still aligns with 61 blocks held
+  at the decision is not checked, beyond the 56-block runs.
+- The bound of 31 ns on the fall of ``mac_aligned`` after a silent gasket lane's last word has no
+  margin. The sign-off run of commit 0d640e9 gave 31 ns, and eight seeds of the terminate run in a
+  Verilator build outside sign-off gave 28 to 31 ns.
 - The latest take of a released pointer is the fourth clk_div4 edge after the sending edge, which
   the interface allows where the synchronizer resolves late. A log that is one edge late in every
   release therefore passes, as did a copy of the RTL with a three-stage toggle synchronizer (log

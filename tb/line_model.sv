@@ -52,6 +52,10 @@ module line_model (
   int sent_bip_errors [PCS_LANES];
   int sweep_done = 0;
 
+  // Newest marker delivered on each PCS lane: its row and the edge that took its last bit
+  longint marker_row [PCS_LANES];
+  real marker_edge_ns [PCS_LANES];
+
   // Generator state
   longint unsigned random_state;
   logic [57:0] scrambler = '1;
@@ -66,8 +70,9 @@ module line_model (
   int sweep_follower = 0;
   bit sweep_after_terminate = 0;
 
-  // Serializer state; rings rather than queues, since Verilator mishandles arrays of queues in functions
-  localparam int LANE_RING = 128;
+  // Serializer state; rings rather than queues, since Verilator mishandles arrays of queues in functions.
+  // A silent gasket lane's streams keep taking blocks into their rings, about 78 a microsecond.
+  localparam int LANE_RING = 256;
   lane_block_t lane_ring [PCS_LANES][LANE_RING];
   int lane_head [PCS_LANES];
   int lane_tail [PCS_LANES];
@@ -107,6 +112,8 @@ module line_model (
       pending_delay_bits[lane] = 0;
       pending_drop_bits[lane] = 0;
       sent_bip_errors[lane] = 0;
+      marker_row[lane] = -1;
+      marker_edge_ns[lane] = -1.0;
       lane_bip[lane] = '0;
       current_bits[lane] = '0;
       current_index[lane] = -1;
@@ -447,6 +454,10 @@ module line_model (
     if (current_row_start[lane] >= 0 && current_position[lane] == 65) begin
       slot = int'(current_row_start[lane] % RING);
       if (edge_ns > ref_marker_edge_ns[slot]) ref_marker_edge_ns[slot] = edge_ns;
+      if (edge_ns >= 0.0) begin
+        marker_row[lane] = current_row_start[lane];
+        marker_edge_ns[lane] = edge_ns;
+      end
     end
     if (current_index[lane] >= 0) begin
       slot = int'(current_index[lane] % RING);

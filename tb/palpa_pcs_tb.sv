@@ -978,6 +978,10 @@ module palpa_pcs_tb;
       wait_starts(30);
     end
     check_lane_numbers();
+
+    check_spacing_write_in_lock(131);
+    check_spacing_write_in_lock(128);
+    check_skew_beyond_bound();
   endtask
 
   // Lane depths: the earliest lane holds about the skew, the latest almost nothing
@@ -994,6 +998,121 @@ module palpa_pcs_tb;
       if (depth < expected - 2 || depth > expected + 4)
         fail($sformatf("LANE_DEPTH(%0d) reads %0d, about %0d expected from the skew", p, depth, expected));
     end
+  endtask
+
+  // Marker row that every lane has delivered last: its latest lane, the edge of that lane's marker and
+  // the time from the earliest lane's marker of the row to it
+  task automatic wait_marker_row(output int latest, output real latest_ns, output real span_ns);
+    longint row;
+    bit complete;
+    real earliest_ns;
+    do begin
+      @(posedge clk_core);
+      row = line.marker_row[0];
+      complete = row >= 0;
+      for (int l = 1; l < PCS_LANES; l++) if (line.marker_row[l] != row) complete = 0;
+    end while (!complete);
+    latest = 0;
+    earliest_ns = line.marker_edge_ns[0];
+    for (int l = 1; l < PCS_LANES; l++) begin
+      if (line.marker_edge_ns[l] > line.marker_edge_ns[latest]) latest = l;
+      if (line.marker_edge_ns[l] < earliest_ns) earliest_ns = line.marker_edge_ns[l];
+    end
+    latest_ns = line.marker_edge_ns[latest];
+    span_ns = latest_ns - earliest_ns;
+  endtask
+
+  // Alignment barred while the string is set, checked on every word as the MAC samples it
+  string alignment_barred = "";
+
+  always @(negedge clk_div4_out) begin
+    if (alignment_barred != "" && monitor.bus.aligned) begin
+      fail($sformatf("mac_aligned high %s", alignment_barred));
+      alignment_barred = "";
+    end
+  end
+
+  // MARKER_SPACING written while every lane is in marker lock, then a global relock. The write is placed
+  // about 60 ns before the latest lane's next marker and the relock after that marker, so a lane that
+  // counted its slot at the written value would pass its marker on as data (131) or remove the data
+  // block before it (128) while the deskew is still aligned. Every word presented must still be correct.
+  task automatic check_spacing_write_in_lock(input int value);
+    int latest;
+    real latest_ns;
+    real span_ns;
+    real marker_ns;
+    real marker_period_ns;
+    real ack_ns;
+    marker_period_ns = real'(spacing) * 66.0 * line.word_period_ns / 8.0;
+    wait_marker_row(latest, latest_ns, span_ns);
+    marker_ns = latest_ns + marker_period_ns;
+    while (marker_ns - $realtime < 300.0) marker_ns += marker_period_ns;
+
+    // An idle port acknowledges a write about 50 ns after the call and executes it before that. The
+    // acknowledge must come 20 ns or more before the marker, ahead of the slot before it (128).
+    wait_ns(marker_ns - 86.0 - $realtime);
+    reg_write(ADDR_MARKER_SPACING, value);
+    ack_ns = port.result_ack_ns;
+    if (ack_ns > marker_ns - 20.0)
+      fail($sformatf("MARKER_SPACING write of %0d acknowledged %0.1f ns before the marker of PCS lane %0d, at least 20 ns expected",
+                     value, marker_ns - ack_ns, latest));
+    if (marker_ns + 5.0 > $realtime) wait_ns(marker_ns + 5.0 - $realtime);
+    reg_write(ADDR_CONTROL, 32'h3);
+    $display("[%0t] MARKER_SPACING %0d acknowledged %0.1f ns before the marker of PCS lane %0d, global relock requested %0.1f ns after it",
+             $realtime, value, marker_ns - ack_ns, latest, port.result_request_ns - marker_ns);
+
+    program_spacing(spacing);
+    wait_tracking(40000.0, $sformatf("a MARKER_SPACING write of %0d in lock", value));
+    wait_starts(20);
+  endtask
+
+  // Skew between the earliest and the latest lane's markers of a row set to 62.8 blocks, beyond the
+  // supported 56, so that the earliest lane holds 62 or 63 blocks written after its marker when the
+  // latest lane's marker is removed. The lanes lock, but the deskew must never align.
+  localparam real BEYOND_BOUND_BLOCKS = 62.8;
+
+  task automatic check_skew_beyond_bound();
+    int latest;
+    real latest_ns;
+    real span_ns;
+    real bit_ns;
+    real marker_period_ns;
+    real start;
+    int extra_bits;
+    logic [31:0] data;
+    bit_ns = line.word_period_ns / 8.0;
+    marker_period_ns = real'(spacing) * 66.0 * bit_ns;
+    wait_marker_row(latest, latest_ns, span_ns);
+    extra_bits = int'((BEYOND_BOUND_BLOCKS * 66.0 * bit_ns - span_ns) / bit_ns);
+    reg_write(ADDR_CONTROL, 32'h3);
+    line.pending_delay_bits[latest] = extra_bits;
+    wait_ns(200.0);
+    alignment_barred = "while a lane holds 62 or more blocks written after its marker";
+
+    // Lanes in lock with the wider skew
+    start = $realtime;
+    data = '0;
+    while (data[2:1] != 2'b11 && $realtime - start < 40000.0) begin
+      wait_ns(500.0);
+      reg_read(ADDR_STATUS, data);
+    end
+    if (data[2:1] != 2'b11) fail($sformatf("STATUS reads %08h 40 us after a relock with 62.8 blocks of skew", data));
+    wait_marker_row(latest, latest_ns, span_ns);
+    $display("[%0t] lanes locked with the markers of a row %0.2f blocks apart", $realtime,
+             span_ns / (66.0 * bit_ns));
+    if (span_ns < 62.4 * 66.0 * bit_ns || span_ns > 63.3 * 66.0 * bit_ns)
+      fail($sformatf("markers of a row %0.2f blocks apart, 62.4 to 63.3 expected", span_ns / (66.0 * bit_ns)));
+
+    // Two more marker rows without alignment
+    wait_ns(2.0 * marker_period_ns);
+    reg_expect(ADDR_STATUS, 32'h6, 32'h7, "STATUS with 62.8 blocks of skew");
+    alignment_barred = "";
+
+    // Skew back within the bound
+    reg_write(ADDR_CONTROL, 32'h3);
+    line.pending_drop_bits[latest] = extra_bits;
+    wait_tracking(40000.0, "the skew back within 56 blocks");
+    wait_starts(20);
   endtask
 
   // Invalid headers, BIP errors, bad and missing markers, loss and regain of lock, bad blocks
@@ -1464,6 +1583,73 @@ module palpa_pcs_tb;
     wait_ns(3.5 * period_ns);
     line.silent_gasket[0] = 1'b0;
     expect_tracker_restart("a gap on gasket lane 0");
+
+    check_silent_gasket();
+  endtask
+
+  // The gasket lane of the earliest PCS lane stops delivering words for 2.2 us, a few words after its five
+  // streams delivered the markers of a row, while the other three run on. Its tracker stops counting as
+  // settled at the third edge without a word, so mac_aligned must be low at the word presented 31 ns after
+  // the last word's edge and stay low through the silence, and the lanes may align again only once the
+  // restarted tracker has settled. The silence also covers the next marker row of the other 15 lanes.
+  task automatic check_silent_gasket();
+    int g;
+    int earliest;
+    int lane;
+    longint row;
+    bit delivered;
+    longint skipped;
+    longint last_edge;
+    longint missed;
+    real deadline_ns;
+    real resume_ns;
+    earliest = 0;
+    for (int l = 1; l < PCS_LANES; l++) if (line.skew_bits[l] < line.skew_bits[earliest]) earliest = l;
+    g = 0;
+    for (int p = 0; p < PCS_LANES; p++) if (line.lane_of_physical[p] == earliest) g = p / 5;
+
+    // A new marker row on all five streams
+    row = line.marker_row[earliest];
+    do begin
+      @(posedge clk_core);
+      delivered = 1;
+      for (int s = 0; s < 5; s++) begin
+        lane = line.lane_of_physical[5 * g + s];
+        if (line.marker_row[lane] <= row || line.marker_row[lane] != line.marker_row[earliest]) delivered = 0;
+      end
+    end while (!delivered);
+    wait_core(15);
+
+    skipped = line.word_count[g] - words_delivered[g];
+    line.silent_gasket[g] = 1'b1;
+    wait_core(2);
+    last_edge = tracker_last_edge[g];
+    deadline_ns = real'(last_edge + 31) * period_ns;
+    @(negedge clk_div4_out);
+    while (monitor.bus.aligned && monitor.present_ns < deadline_ns + 0.001) @(negedge clk_div4_out);
+    if (monitor.bus.aligned || monitor.present_ns > deadline_ns + 0.001)
+      fail($sformatf("mac_aligned still high in the word presented %0.1f ns after the last word of silent gasket lane %0d, low by 31 ns expected",
+                     monitor.present_ns - real'(last_edge) * period_ns, g));
+    else
+      $display("[%0t] mac_aligned low in the word presented %0.1f ns after the last word of gasket lane %0d", $realtime,
+               monitor.present_ns - real'(last_edge) * period_ns, g);
+
+    // No alignment for the rest of the silence
+    while (monitor.bus.aligned) @(negedge clk_div4_out);
+    alignment_barred = $sformatf("during the silence of gasket lane %0d", g);
+    resume_ns = real'(last_edge) * period_ns + 2200.0;
+    if (resume_ns > $realtime) wait_ns(resume_ns - $realtime);
+
+    // The words not delivered are lost, so the five streams go on from the line's present bit
+    @(posedge clk_core);
+    missed = line.word_count[g] - words_delivered[g] - skipped;
+    for (int s = 0; s < 5; s++) line.pending_drop_bits[line.lane_of_physical[5 * g + s]] = 8 * int'(missed);
+    line.silent_gasket[g] = 1'b0;
+    alignment_barred = "";
+    trackers_started_ns = $realtime;
+    $display("[%0t] gasket lane %0d silent for %0d words", $realtime, g, missed);
+    wait_tracking(40000.0, $sformatf("a silence of %0d words on gasket lane %0d", missed, g));
+    wait_starts(20);
   endtask
 
 endmodule
