@@ -470,8 +470,15 @@ Known weaknesses
   than 20 ns before the marker. Only the latest lane's next marker is aimed at, at one distance.
 - The widened skew is checked at 62.8 blocks only. That the deskew still aligns with 61 blocks held
   at the decision is not checked, beyond the 56-block runs.
+- At the simulation spacing of 129, a skew of more than 65 blocks between the earliest and the
+  latest PCS lane, beyond the supported 56, puts one lane's marker of the next row within 64
+  blocks of another lane's marker of the current row. The deskew can then align on markers of
+  two rows and present wrong words: a Verilator build outside sign-off did so at 120 and 126
+  blocks of skew on the mended RTL, and gave no alignment and no wrong word from 64 to 100 blocks.
+  At the standard's spacing of 16384 the rows are too far apart for this. No run of the bench
+  drives such a skew.
 - The bound of 31 ns on the fall of ``mac_aligned`` after a silent gasket lane's last word has no
-  margin. The sign-off run of commit 0d640e9 gave 31 ns, and eight seeds of the terminate run in a
+  margin. The terminate run under ``signoff run --only bench`` gave 31 ns, and eight seeds of the terminate run in a
   Verilator build outside sign-off gave 28 to 31 ns.
 - The latest take of a released pointer is the fourth clk_div4 edge after the sending edge, which
   the interface allows where the synchronizer resolves late. A log that is one edge late in every
