@@ -357,6 +357,15 @@ Checks seen to fail
        ``tests/cases/floorplan_bad_chain7.tcl``: one failure,
        ``scan chain 7 ends on u_register_port.access_wdata[23], not on
        u_register_port.access_wdata[20]``; the same placement unchanged passes
+   * - clock tree check (``make clock-tree``), skew of every launch and capture register pair that
+       shares a timed path on a crossing
+     - the tree database (``4_cts``) of commit 0d640e9 with two buffers ahead of the clock pin of
+       ``u_register_port.u_register_file.snapshot_hold``, inserted by
+       ``tests/cases/clock_tree_bad_crossing.tcl``, at SS with the placement estimate: beside
+       clk_core's insertion and skew, which the unchanged database also misses at this estimate, one
+       failure, ``clk_div4 to clk_core skew 104.7 ps over 80 ps on 16 pairs``. The unchanged database
+       reads -73.2 to 8.4 ps on that crossing, and the earlier check of one worst setup path an
+       endpoint read -73.2 to 7.2 ps on both, because the register launches no endpoint's worst path
    * - ECO guide checks (``flow/eco.tcl`` and ``flow/eco_route.tcl``), every net with more than one
        pin has a routing guide
      - the repaired database of trial eco4 (runs/signoff-ninth.rst) with the 85 guides of net10283

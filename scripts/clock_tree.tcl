@@ -118,46 +118,122 @@ if {[catch {
     report_checks -to $latest -path_delay min -format full_clock_expanded -fields {fanout cap slew} -digits 1
   }
 
-  # Crossings: the clock skew of each endpoint's worst path between two synchronous clocks, and the spread
-  # of all registers and macro pins on the crossing
-  puts [format "%-22s %6s %9s %9s %9s" crossing paths "skew min" "skew max" spread]
+  # Crossings: the skew of every launch and capture register pair that shares a timed path between two
+  # synchronous clocks. The endpoints of a crossing come from their worst max and min paths, and the
+  # launch registers of each endpoint from its timing fanin. Like the timer, the fanin stops at arcs
+  # that case analysis or set_disable_timing turns off. Each crossing of the design must have pairs.
+  set expected {{clk_core clk_div2} {clk_core clk_div4} {clk_div2 clk_core} {clk_div2 clk_div4} {clk_div4 clk_core}}
+  set path_limit 1000000
+  set clocks_at [dict create]
+  dict for {clock pins} $latencies {
+    dict for {pin corners} $pins { dict lappend clocks_at [get_full_name $pin] $clock }
+  }
+  puts [format "%-22s %7s %9s %9s %9s" crossing pairs endpoints "skew min" "skew max"]
   foreach launch $synchronous {
     foreach capture $synchronous {
       if {$launch eq $capture} continue
-      set paths [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] -path_delay max \
-        -group_path_count 1000000 -endpoint_path_count 1]
-      if {![llength $paths]} continue
-      set skews {}
-      set members [dict create]
+      set crossing "$launch to $capture"
+
+      # Endpoints, and the launch register of each one's worst path
+      set endpoints [dict create]
+      set worst_of [dict create]
       set gating 0
-      set shown 0
-      foreach path $paths {
-        # Clock gating checks on the tree's own cells are no register crossing
-        if {[$path check_role] ne "setup"} {
-          incr gating
-          continue
+      set outputs 0
+      foreach side {max min} {
+        set paths [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] -path_delay $side \
+          -group_path_count $path_limit -endpoint_path_count 1]
+        if {[llength $paths] >= $path_limit} { error "$crossing has $path_limit $side paths or more" }
+        foreach path $paths {
+          set role [$path check_role]
+          if {[string match "clock gating*" $role]} {
+            incr gating
+            continue
+          }
+          if {[string match "output*" $role]} {
+            incr outputs
+            continue
+          }
+          if {$role ni {setup hold}} { error "$crossing ends on a $role check at [get_full_name [get_property $path endpoint]]" }
+          set endpoint [get_property $path endpoint]
+          set start [get_property $path startpoint]
+          dict set endpoints [get_full_name $endpoint] $endpoint
+          if {![$start is_top_level_port]} {
+            dict lappend worst_of [get_full_name $endpoint] [get_full_name [get_cells -of_objects $start]]
+          }
         }
-        set start_instance [get_full_name [get_cells -of_objects [get_property $path startpoint]]]
-        set end_instance [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
-        set start_latency [instance_latency $launch $start_instance]
-        set end_latency [instance_latency $capture $end_instance]
-        set start $start_instance
-        if {$start_latency eq "" || $end_latency eq ""} { error "no clock latency on the crossing path $start to $end_instance" }
-        lappend skews [expr {$end_latency - $start_latency}]
-        if {abs($end_latency - $start_latency) > $skew_limit && $shown < 5} {
-          puts [format "  %.1f ps: %s to %s" [expr {$end_latency - $start_latency}] $start_instance $end_instance]
-          incr shown
-        }
-        dict set members $start $start_latency
-        dict set members $end_instance $end_latency
       }
+      if {![dict size $endpoints]} {
+        puts [format "%-22s %7d %9d %9s %9s" $crossing 0 0 - -]
+        if {$gating || $outputs} { puts "  $gating gating checks and $outputs output port paths left out" }
+        if {[list $launch $capture] in $expected} { fail "$crossing has no timed register path" }
+        continue
+      }
+
+      # Launch registers of each endpoint; its worst path's must be among them
+      set skew_of [dict create]
+      set launch_pin_of [dict create]
+      dict for {name endpoint} $endpoints {
+        set end_instance [get_full_name [get_cells -of_objects $endpoint]]
+        set end_latency [instance_latency $capture $end_instance]
+        if {$end_latency eq ""} { error "no $capture latency at $end_instance" }
+        set launched [dict create]
+        foreach start [get_fanin -to $endpoint -startpoints_only -flat] {
+          if {[$start is_top_level_port]} continue
+          set clock_name [get_full_name $start]
+          if {[dict exists $latency_of $launch $clock_name]} {
+            set start_instance [get_full_name [$start instance]]
+            dict set launched $start_instance 1
+            dict set skew_of [list $start_instance $end_instance] [expr {$end_latency - [dict get $latency_of $launch $clock_name]}]
+            dict set launch_pin_of [list $start_instance $end_instance] $start
+          } elseif {![dict exists $clocks_at $clock_name]} {
+            error "no clock at $clock_name, a startpoint of $name"
+          } elseif {$launch in [dict get $clocks_at $clock_name]} {
+            error "no $launch latency at $clock_name, a startpoint of $name"
+          }
+        }
+        foreach worst [expr {[dict exists $worst_of $name] ? [dict get $worst_of $name] : {}}] {
+          if {![dict exists $launched $worst]} { error "the fanin of $name misses $worst, which launches its worst path" }
+        }
+      }
+
+      # The fanin passes false paths, so a pair over the limit counts only where the timer finds a path
+      # from its launch register to its capture register.
+      set over [dict create]
+      dict for {pair skew} $skew_of {
+        if {abs($skew) > $skew_limit} { dict lappend over [dict get $launch_pin_of $pair] [lindex $pair 1] }
+      }
+      set untimed 0
+      dict for {clock_pin ends} $over {
+        set timed {}
+        foreach path [find_timing_paths -from $clock_pin -to [get_clocks $capture] -path_delay min_max \
+            -group_path_count $path_limit -endpoint_path_count 1] {
+          lappend timed [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
+        }
+        foreach end_instance $ends {
+          if {$end_instance ni $timed} {
+            dict unset skew_of [list [get_full_name [$clock_pin instance]] $end_instance]
+            incr untimed
+          }
+        }
+      }
+
+      # Pairs, extremes and the worst three
+      set skews [dict values $skew_of]
       set low [tcl::mathfunc::min {*}$skews]
       set high [tcl::mathfunc::max {*}$skews]
-      set spread [expr {[tcl::mathfunc::max {*}[dict values $members]] - [tcl::mathfunc::min {*}[dict values $members]]}]
-      puts [format "%-22s %6d %9.1f %9.1f %9.1f" "$launch to $capture" [llength $skews] $low $high $spread]
+      puts [format "%-22s %7d %9d %9.1f %9.1f" $crossing [llength $skews] [dict size $endpoints] $low $high]
+      set ranked [lsort -real -decreasing -index 0 [lmap {pair skew} $skew_of {list [expr {abs($skew)}] $skew {*}$pair}]]
+      foreach entry [lrange $ranked 0 2] {
+        lassign $entry size skew start_instance end_instance
+        puts [format "  %.1f ps: %s to %s" $skew $start_instance $end_instance]
+      }
       if {$gating} { puts "  $gating gating checks left out" }
-      if {max(abs($low), abs($high)) > $skew_limit} {
-        fail [format "%s to %s skew %.1f ps over %d ps" $launch $capture [expr {max(abs($low), abs($high))}] $skew_limit]
+      if {$outputs} { puts "  $outputs output port paths left out" }
+      if {$untimed} { puts "  $untimed pairs over the limit left out, with no timed path between them" }
+      set count 0
+      foreach skew $skews { if {abs($skew) > $skew_limit} { incr count } }
+      if {$count} {
+        fail [format "%s skew %.1f ps over %d ps on %d pairs" $crossing [expr {max(abs($low), abs($high))}] $skew_limit $count]
       }
     }
   }
