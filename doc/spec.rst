@@ -789,11 +789,6 @@ register pins sit in those cells. Note that the router reports the grid's origin
 database, lie on multiples of 0.57 um from the die's origin (runs/signoff-ninth.rst), so whether
 the grid moved is not shown.
 
-Global routing offers less than the whole of each layer (half of M2, 60% of M3, 75% of M4 and 85%
-above), so that the detailed router keeps tracks for pin access. The exception is the strip within
-40 um of the east edge of the south arm, up to the notch, where the 675 MAC pins leave on M4 and M6
-and every wire to them runs east on the horizontal layers. There M4 and M6 are offered whole.
-
 Sizes are derived from the first synthesis in the flow (ASAP7 slow corner, ``LOCK_CANDIDATES`` at
 1, before scan replacement). The cells and macros fill 53% of the L, the L is three quarters of the
 bounding box, and the box keeps the plan's ratio of height to width (0.786):

@@ -46,8 +46,8 @@ foreach inst [$block getInsts] {
 }
 
 # Incremental global routing records every net that the repair and the placement change from here on.
-# The route stage's layers, adjustments and grid apply (route_pins.tcl).
-source $::env(PALPA_FLOW)/route_pins.tcl
+# The route stage's layers, adjustments and grid apply (pre_route.tcl).
+source $::env(PALPA_FLOW)/pre_route.tcl
 global_route -start_incremental -grid_origin $grid_origin
 
 # Detoured nets

@@ -26,8 +26,8 @@ FLOW_PLACE_INPUTS     = $(addprefix flow/,place.mk scan_stitch.tcl supply_connec
 FLOW_CTS_INPUTS       = $(addprefix flow/,cts.mk pre_cts.tcl port_nets.tcl clock_distribution.tcl post_cts.tcl clock_balance.tcl \
   grt_repair.tcl pre_route.tcl) \
   constraints/shift.sdc
-FLOW_ROUTE_INPUTS     = $(addprefix flow/,route.mk pre_route.tcl route_pins.tcl)
-FLOW_ECO_INPUTS       = $(addprefix flow/,eco.mk eco.tcl eco_route.tcl eco_vt.tcl route.mk pre_route.tcl route_pins.tcl) constraints/func.sdc constraints/shift.sdc
+FLOW_ROUTE_INPUTS     = $(addprefix flow/,route.mk pre_route.tcl)
+FLOW_ECO_INPUTS       = $(addprefix flow/,eco.mk eco.tcl eco_route.tcl eco_vt.tcl route.mk pre_route.tcl) constraints/func.sdc constraints/shift.sdc
 
 .PHONY: FORCE
 FORCE:
