@@ -390,3 +390,21 @@ fp4 stop at global routing, where setup and hold are read with global-route para
      - 0
      - 120,050
      - 16,404 cells, 6,086 macros
+   * - `signoff-twelfth <signoff-twelfth.rst>`_ (failed): clean checkout of 0d640e9 (the four RTL mends) with an empty build, stopped in the route stage's global routing
+     - global routing (stopped, overflow at the MAC pins)
+     - 
+     - 
+     - -103.7 (FF, before the tree's hold repair)
+     - 300 to 400 units
+     - 
+     - 
+     - 
+   * - `signoff-twelfth <signoff-twelfth.rst>`_, second attempt (failed): c784e65, M4 and M6 offered whole at the MAC pins, from the same tree database
+     - global routing (stopped)
+     - 
+     - 
+     - 
+     - 426 units
+     - 
+     - 
+     - 
