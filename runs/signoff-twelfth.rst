@@ -141,10 +141,40 @@ checkout of its own (12 threads, 20:00 to 20:34), with the same scripts but for 
      - 535
      - 2,274
 
+Right after the tree (``4_1_cts.odb``, before the balance and the repairs), a global routing of its
+own (``make flow-congestion CONGESTION_STAGE=4_1_cts``) reads the two placements alike:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - mean use of a routing cell, cells at 100% or more
+     - c9b8e21
+     - 0d640e9
+   * - middle of the deskew field, x 35 to 112 um
+     - 78.6%, 487
+     - 78.8%, 401
+   * - south arm, x 150 to 236 um
+     - 66.5%, 228
+     - 66.0%, 129
+   * - MAC strip, x 236 to 266 um, y 0 to 105 um
+     - 57.0%, 0
+     - 57.1%, 0
+   * - the whole L
+     - 67.5%, 728
+     - 67.5%, 538
+
+.. image:: images/palpa_pcs_congestion_twelfth.png
+   :width: 400
+   :alt: Routing congestion of the twelfth run's tree database before the repairs (commit 0d640e9), red where a routing cell is full
+
+So the strip was not full before the repairs. The difference starts in the balance session, whose
+own global routing already reads the clock means 38 to 53 ps apart.
+
 With the placement estimate the two trees are alike (``mac_data[186]``'s launch leaf at 190.1 and
 190.3 ps at FF, and its hold met by 8.4 and 15.5 ps), so the difference is in how the tree stage's
 global routing routes the clock wires: the clocks come out 40 to 70 ps slower on the mended RTL's
-placement. The mends add one flop to the clock block and, in ``deskew_read``, a 6-bit difference and
+placement, from the balance session on. The mends add one flop to the clock block and, in ``deskew_read``, a 6-bit difference and
 compare for each lane beside the existing captures, in the congested middle of the deskew field.
 That this extra logic slows the clock wires there is a guess that no run has tested.
 
