@@ -169,7 +169,10 @@ own (``make flow-congestion CONGESTION_STAGE=4_1_cts``) reads the two placements
    :alt: Routing congestion of the twelfth run's tree database before the repairs (commit 0d640e9), red where a routing cell is full
 
 So the strip was not full before the repairs. The difference starts in the balance session, whose
-own global routing already reads the clock means 38 to 53 ps apart.
+own global routing already reads the clock means 38 to 53 ps apart. That routing needed 13 extra
+rip-up iterations on the mended RTL's tree against 7, and came out longer (``GRT-0018 Total
+wirelength: 1069736 um`` against ``1035279 um``, demand 28.91% against 28.07% of the resources), so
+the clock wires, which keep to M5 to M7 with their rule, were detoured more.
 
 With the placement estimate the two trees are alike (``mac_data[186]``'s launch leaf at 190.1 and
 190.3 ps at FF, and its hold met by 8.4 and 15.5 ps), so the difference is in how the tree stage's
