@@ -408,3 +408,12 @@ fp4 stop at global routing, where setup and hold are read with global-route para
      - 
      - 
      - 
+   * - `signoff-twelfth <signoff-twelfth.rst>`_, trial (failed): clk_div4_out's port buffer moved to the branch that clocks the most MAC output registers, from the same placement
+     - clock tree and repairs (stopped)
+     - 
+     - 
+     - -103.7 (FF, before the tree's hold repair)
+     - 
+     - 
+     - 
+     - 

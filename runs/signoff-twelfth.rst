@@ -107,10 +107,9 @@ showed:
 
 The hold repair answers each of those ports with buffers in series next to the pins, and the 2,231
 buffers fill the strip that the MAC wires must cross. A remedy at the cause would drive
-``clk_div4_out``'s port buffer from the leaf of the MAC output registers, or build both from one
-branch, so that the forwarded clock follows the launching clock and no output needs hold delay;
-whether the branches' global-route delays are detours of their own was not read. Neither was
-tried.
+``clk_div4_out``'s port buffer from the branch of the MAC output registers, or build both from one
+branch, so that the forwarded clock follows the launching clock and no output needs hold delay.
+Whether the branches' global-route delays are detours of their own was not read.
 
 Against the RTL before the mends
 --------------------------------
@@ -181,10 +180,24 @@ placement, from the balance session on. The mends add one flop to the clock bloc
 compare for each lane beside the existing captures, in the congested middle of the deskew field.
 That this extra logic slows the clock wires there is a guess that no run has tested.
 
+Trial: the forwarded clock on the MAC registers' branch
+-------------------------------------------------------
+
+One remedy was tried on the same placement, as a change to ``flow/post_cts.tcl`` that was not kept. It
+moved the input of ``clk_div4_out``'s port buffer (``output1608``), after the tree, from its leaf on
+``clock_branch_div4_12`` to the leaf nearest the port on the branch that clocks the most MAC output
+registers (``FLW-0193 ... moved from clock_leaf_div4_100_out to clock_leaf_div4_124_out, on
+clock_branch_div4_15_out, which clocks 102 MAC registers``). The 675 MAC output registers hang on
+leaves of at least seven branches, so no branch carries most of them. The functional hold session
+then found 5,736 endpoints (-103.7 ps) and put in 13,769 hold buffers, 2,764 of them in series on the
+MAC output paths (2,231 before), so the trial was stopped at the end of the tree stage. A remedy has to
+put the MAC output registers and the forwarded clock on one branch, or keep the tree stage's global
+routing from detouring the clock wires.
+
 What was not done
 -----------------
 
 - No routing, ECO, sign-off, hand-off views or project checks on the mended RTL. The every-pair
   crossing check ran only on this run's tree database with the placement estimate.
-- The remedies above were not tried, and the cause of the slower global-route clocks was not
-  traced further than the comparison below.
+- Neither remedy named in the trial's paragraph was tried, and the cause of the slower global-route
+  clocks was not traced further than the comparison above.
