@@ -55,8 +55,10 @@ against 329 to 411 without them), so the rounds did not converge:
 
 A second attempt (commit c784e65) offered M4 and M6 whole within 40 um of the east edge, up to the
 notch, through ``set_global_routing_region_adjustment`` in the route stage's own hook. It ran from
-the same tree database at 19:07 and was stopped at 19:45 in its second round, with the overflow in
-the same place (426, then 717 units without the clock nets). The router printed ``GRT-0113
+the same tree database at 19:07. At 19:45 its overflow was in the same place after two rounds (426,
+then 717 units without the clock nets). Only its make was stopped then, and the router itself ran on
+beside the later work until 21:21, through ten rounds that dropped nine clock nets' rules, still
+without clearing the overflow. The router printed ``GRT-0113
 Underflow in reduce: cap, reducedCap: 0, 65533`` 372 times, and M6's derated resources changed over
 the whole block (reduction 22.77% to 9.92%), not only in the strip, so the region setting did not act
 as intended. It was taken out again (107e415).
