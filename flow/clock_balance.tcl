@@ -1,5 +1,5 @@
 # Balance of the synchronous clocks, at one corner, with the parasitics of the session
-# Within each clock, buffers are added ahead of the trunk, branch and leaf buffers whose sinks come
+# Within each clock, buffers are added ahead of the stem, trunk, limb, branch and leaf buffers whose sinks come
 # early, level by level, so that every subtree comes within a tolerance of its level's target. The
 # leaves get a wider one, since their spread is small and there are hundreds of them.
 # Between the clocks, buffers at the roots of the earlier clocks bring the three means together.
@@ -42,7 +42,7 @@ proc clock_balance::level_means {pins level} {
     set db_pin [sta::sta_to_db_pin $pin]
     if {$db_pin eq "NULL"} continue
     set net [$db_pin getNet]
-    for {set hops 0} {$hops < 20 && $net ne "NULL"} {incr hops} {
+    for {set hops 0} {$hops < 60 && $net ne "NULL"} {incr hops} {
       set driver ""
       foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
       if {$driver eq ""} break
@@ -95,7 +95,7 @@ proc clock_balance::pad {name {pin A}} {
 # Within each clock: pads ahead of the early buffers of each level, top down
 proc clock_balance::within {step tolerance leaf_tolerance} {
   variable synchronous
-  foreach level {trunk branch leaf} {
+  foreach level {stem trunk limb branch leaf} {
     set latencies [latencies]
     clock_balance_open
     foreach clock $synchronous {
@@ -215,7 +215,7 @@ proc clock_balance::shift {step tolerance} {
   }
 }
 
-# The forwarded clock: its port buffer hangs from a trunk (clock_distribution.tcl), one buffer above
+# The forwarded clock: its port buffer hangs from a limb (clock_distribution.tcl), one buffer above
 # the registers' leaves, so its pin's edge comes early. Buffers ahead of the port buffer bring the
 # pin's edge to lead below the mean of the registers that launch the ports timed against it. The MAC
 # samples on that edge with a hold budget of 0, so a pin's edge after its registers' is made up by hold
