@@ -173,7 +173,7 @@ proc clock_balance::tree_of {pin} {
 
 # Shift mode, with every tree on scan_clk: buffers on the scan input of clk_reg's mux, or of the root
 # mux, bring the mean of clk_reg's registers to that of the other trees' registers. The session must
-# time shift mode with the scan_mode case analysis lifted, as hold repair in shift mode does.
+# read the Liberty of liberty.tcl, whose clock gates pass scan_clk in shift mode.
 # Mean latency in shift mode of clk_reg's registers and of the other trees' registers, with their counts
 proc clock_balance::shift_means {} {
   set reg {}

@@ -8,7 +8,8 @@
 # the repaired database is then routed again in detail along those guides (eco_route.tcl).
 
 set corner $::env(ECO_CORNER)
-foreach lib $::env([string toupper $corner]_LIB_FILES) { read_liberty $lib }
+source $::env(PALPA_FLOW)/liberty.tcl
+palpa_read_liberty $::env([string toupper $corner]_LIB_FILES)
 read_db $::env(RESULTS_DIR)/$::env(ECO_FROM).odb
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
@@ -18,8 +19,6 @@ set_dont_use $::env(DONT_USE_CELLS)
 # session afterwards, so its own figures after the repair are optimistic.
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# See grt_repair.tcl: in shift mode the clock gates' test enables would stop every rising edge.
-if {$::env(ECO_LIFT_SCAN_MODE)} { unset_case_analysis [get_ports scan_mode] }
 
 proc report_state {when} {
   puts "eco $when: setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps,\
@@ -33,6 +32,8 @@ proc extract {name} {
   write_spef $::env(RESULTS_DIR)/$name.spef
   read_spef $::env(RESULTS_DIR)/$name.spef
 }
+source $::env(PALPA_FLOW)/extraction.tcl
+palpa_cut_resistance
 define_process_corner -ext_model_index 0 X
 extract $::env(ECO_FROM)
 report_state before

@@ -12,14 +12,13 @@
 set step   $::env(ECO_VT_STEP)
 set corner $::env(ECO_VT_CORNER)
 set mode   $::env(ECO_VT_MODE)
-foreach lib $::env([string toupper $corner]_LIB_FILES) { read_liberty $lib }
+source $::env(PALPA_FLOW)/liberty.tcl
+palpa_read_liberty $::env([string toupper $corner]_LIB_FILES)
 read_db $::env(RESULTS_DIR)/$::env(ECO_VT_FROM).odb
 set ::clock_tree_built 1
 read_sdc $::env(PALPA_ROOT)/constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 
-# See grt_repair.tcl: in shift mode the clock gates' test enables would stop every rising edge.
-if {$mode eq "shift"} { unset_case_analysis [get_ports scan_mode] }
 
 # Parasitics extracted once from the routed wires
 set work $::env(RESULTS_DIR)/[expr {[info exists ::env(ECO_VT_WORK)] ? $::env(ECO_VT_WORK) : "eco_vt"}]
@@ -27,6 +26,8 @@ set spef $work/routed.spef
 if {$step eq "extract"} {
   file delete -force $work
   file mkdir $work
+  source $::env(PALPA_FLOW)/extraction.tcl
+  palpa_cut_resistance
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef

@@ -24,10 +24,10 @@ FLOW_SYNTH_INPUTS     = constraints/func.sdc
 FLOW_FLOORPLAN_INPUTS = $(addprefix flow/,floorplan.mk floorplan.tcl pins.tcl macros.tcl pdn.tcl scan_replace.tcl floorplan_release.tcl)
 FLOW_PLACE_INPUTS     = $(addprefix flow/,place.mk scan_stitch.tcl supply_connect.tcl)
 FLOW_CTS_INPUTS       = $(addprefix flow/,cts.mk pre_cts.tcl port_nets.tcl clock_distribution.tcl post_cts.tcl clock_balance.tcl \
-  grt_repair.tcl pre_route.tcl) \
+  grt_repair.tcl pre_route.tcl liberty.tcl) \
   constraints/shift.sdc
 FLOW_ROUTE_INPUTS     = $(addprefix flow/,route.mk pre_route.tcl)
-FLOW_ECO_INPUTS       = $(addprefix flow/,eco.mk eco.tcl eco_route.tcl eco_vt.tcl route.mk pre_route.tcl) constraints/func.sdc constraints/shift.sdc
+FLOW_ECO_INPUTS       = $(addprefix flow/,eco.mk eco.tcl eco_route.tcl eco_vt.tcl route.mk pre_route.tcl liberty.tcl extraction.tcl) constraints/func.sdc constraints/shift.sdc
 
 .PHONY: FORCE
 FORCE:
@@ -60,8 +60,8 @@ $(eval $(call flow_stage,place,globalplace,,$(FLOW_ORFS) do-3_4_place_resized do
 # session: the clock balance, clk_reg's balance in shift mode, and then slew, capacitance and setup at
 # the slow corner, then hold at the fast corner, the functional mode first.
 FLOW_GRT_REPAIR = $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/grt_repair.tcl
-FLOW_FUNC = GRT_SDC=$(FLOW_ROOT)/constraints/func.sdc GRT_LIFT_SCAN_MODE=0
-FLOW_SHIFT = GRT_SDC=$(FLOW_ROOT)/constraints/shift.sdc GRT_LIFT_SCAN_MODE=1
+FLOW_FUNC = GRT_SDC=$(FLOW_ROOT)/constraints/func.sdc
+FLOW_SHIFT = GRT_SDC=$(FLOW_ROOT)/constraints/shift.sdc
 $(eval $(call flow_stage,cts,place,$(FLOW_CTS_INPUTS),$(FLOW_ORFS) do-cts \
   && $(FLOW_GRT_REPAIR) GRT_STEP=balance $(FLOW_FUNC) GRT_FROM=4_1_cts GRT_TO=4_2_balance RUN_LOG_NAME_STEM=4_2_balance \
   && $(FLOW_GRT_REPAIR) GRT_STEP=balance_shift $(FLOW_SHIFT) GRT_FROM=4_2_balance GRT_TO=4_2_balance_shift RUN_LOG_NAME_STEM=4_2_balance_shift \
@@ -91,15 +91,15 @@ FLOW_ECO_CLOCK_RUN = $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_vt.tcl EC
 FLOW_ECO_STEPS = $(FLOW_ECO_CLOCK_RUN) ECO_VT_STEP=extract ECO_VT_CORNER=fast RUN_LOG_NAME_STEM=5_2_eco_clock_extract \
   && $(FLOW_ECO_CLOCK_RUN) ECO_VT_STEP=clock ECO_VT_CORNER=fast RUN_LOG_NAME_STEM=5_2_eco_clock_fast \
   && $(FLOW_ECO_CLOCK_RUN) ECO_VT_STEP=clock ECO_VT_CORNER=slow RUN_LOG_NAME_STEM=5_2_eco_clock_slow \
-  && $(FLOW_ECO_RUN) ECO_CORNER=slow ECO_REPAIR=design ECO_SDC=$(FLOW_ROOT)/constraints/func.sdc ECO_LIFT_SCAN_MODE=0 \
+  && $(FLOW_ECO_RUN) ECO_CORNER=slow ECO_REPAIR=design ECO_SDC=$(FLOW_ROOT)/constraints/func.sdc \
     ECO_FROM=5_2_route_clocked ECO_TO=5_2_eco_setup RUN_LOG_NAME_STEM=5_2_eco_setup \
-  && $(FLOW_ECO_RUN) ECO_CORNER=slow ECO_REPAIR=hold ECO_SDC=$(FLOW_ROOT)/constraints/shift.sdc ECO_LIFT_SCAN_MODE=1 \
+  && $(FLOW_ECO_RUN) ECO_CORNER=slow ECO_REPAIR=hold ECO_SDC=$(FLOW_ROOT)/constraints/shift.sdc \
     ECO_FROM=5_2_eco_setup ECO_TO=5_2_eco_hold_shift_slow RUN_LOG_NAME_STEM=5_2_eco_hold_shift_slow \
-  && $(FLOW_ECO_RUN) ECO_CORNER=slow ECO_REPAIR=hold ECO_SDC=$(FLOW_ROOT)/constraints/func.sdc ECO_LIFT_SCAN_MODE=0 \
+  && $(FLOW_ECO_RUN) ECO_CORNER=slow ECO_REPAIR=hold ECO_SDC=$(FLOW_ROOT)/constraints/func.sdc \
     ECO_FROM=5_2_eco_hold_shift_slow ECO_TO=5_2_eco_hold_func_slow RUN_LOG_NAME_STEM=5_2_eco_hold_func_slow \
-  && $(FLOW_ECO_RUN) ECO_CORNER=fast ECO_REPAIR=hold ECO_SDC=$(FLOW_ROOT)/constraints/func.sdc ECO_LIFT_SCAN_MODE=0 \
+  && $(FLOW_ECO_RUN) ECO_CORNER=fast ECO_REPAIR=hold ECO_SDC=$(FLOW_ROOT)/constraints/func.sdc \
     ECO_FROM=5_2_eco_hold_func_slow ECO_TO=5_2_eco_hold_func RUN_LOG_NAME_STEM=5_2_eco_hold_func \
-  && $(FLOW_ECO_RUN) ECO_CORNER=fast ECO_REPAIR=hold ECO_SDC=$(FLOW_ROOT)/constraints/shift.sdc ECO_LIFT_SCAN_MODE=1 \
+  && $(FLOW_ECO_RUN) ECO_CORNER=fast ECO_REPAIR=hold ECO_SDC=$(FLOW_ROOT)/constraints/shift.sdc \
     ECO_FROM=5_2_eco_hold_func ECO_TO=5_2_eco_repaired RUN_LOG_NAME_STEM=5_2_eco_hold_shift \
   && $(FLOW_ECO_ROUTE_RUN) ECO_ROUTE_STEP=unroute ECO_ROUTE_FROM=5_2_eco_repaired RUN_LOG_NAME_STEM=5_2_eco_unroute \
   && $(FLOW_ECO_ROUTE_RUN) ECO_ROUTE_STEP=detailed RUN_LOG_NAME_STEM=5_2_eco_route \

@@ -6,7 +6,8 @@
 
 set step $::env(GRT_STEP)
 set corner [expr {$step eq "hold" ? "fast" : "slow"}]
-foreach lib $::env([string toupper $corner]_LIB_FILES) { read_liberty $lib }
+source $::env(PALPA_FLOW)/liberty.tcl
+palpa_read_liberty $::env([string toupper $corner]_LIB_FILES)
 read_db $::env(RESULTS_DIR)/$::env(GRT_FROM).odb
 set ::clock_tree_built 1
 read_sdc $::env(GRT_SDC)
@@ -15,9 +16,8 @@ set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
-# In shift mode scan_mode holds every clock gate's test enable at 1, and OpenSTA then passes no rising edge
-# through the gate. The case analysis is lifted here so that the shift paths are seen at all.
-if {$::env(GRT_LIFT_SCAN_MODE)} { unset_case_analysis [get_ports scan_mode] }
+# In shift mode scan_mode holds every clock gate's test enable at 1, and the clock gates pass scan_clk
+# as sign-off times them (liberty.tcl).
 
 # Parasitics: global routing for every step. The clock rule keeps the minimum width, so a clock wire's
 # delay depends on the layers that global routing gives it, which the placement estimate does not
