@@ -100,7 +100,11 @@ proc clock_balance::within {step tolerance leaf_tolerance} {
     clock_balance_open
     foreach clock $synchronous {
       set stats [level_means [dict get $latencies $clock] $level]
-      if {![dict size $stats]} { utl::error FLW 150 "No $level buffers found for $clock" }
+      # A clock of few limbs has no trunks (clock_distribution.tcl)
+      if {![dict size $stats]} {
+        if {$level eq "trunk"} continue
+        utl::error FLW 150 "No $level buffers found for $clock"
+      }
       # The target is a high percentile rather than the latest subtree, so that a few slow subtrees do
       # not pull the whole clock later; what stays above it counts against the skew limit.
       set sorted [lsort -real [lmap stat [dict values $stats] { lindex $stat 0 }]]

@@ -2,13 +2,13 @@
 # Each clock's driver beside the clock block feeds a stem buffer at the centre of the clock's sinks (two
 # where they spread wider), and below it come trunk, limb, branch and leaf buffers: each leaf clocks at
 # most 24 registers within 40 um or one macro, each branch at most 8 leaves within 60 um, each limb at
-# most 4 branches within 120 um, each trunk at most 4 limbs within 240 um. The groups are cut in halves
+# most 4 branches within 120 um, each trunk at most 4 limbs within 240 um, and each stem at most 4
+# trunks, or 4 limbs where a clock has at most 8 (it then has no trunks). The groups are cut in halves
 # across their longer side until they are small enough, and each buffer is placed at the centre of what
 # it drives, so every net fans out around its driver and no long wire carries the load of a whole group.
 # Clock wires on M5 have 19 ohm/um, and a star net with a 200 um path and 300 um of wire took 147 ps at
 # SS (runs/signoff-thirteenth.rst, where a trunk drove up to 8 branches within 400 um from halfway to
-# the driver). The driver reaches each stem through repeaters about every 100 um, as many on every
-# clock, so that every clock passes the same number of buffers. The nets above the leaves are long, so
+# the driver). The driver reaches each stem through repeaters. The nets above the leaves are long, so
 # they get a non-default rule and the upper layers.
 
 set block [ord::get_db_block]
@@ -76,7 +76,7 @@ proc port_buffer {inst} {
   expr {[llength [[$output getNet] getBTerms]] > 0}
 }
 
-# Output net of the branch buffer nearest to a point
+# Output net of the buffer nearest to a point, of a level's list
 proc nearest_branch {branches x y} {
   set best ""
   foreach item $branches {
@@ -136,13 +136,21 @@ foreach clock {core div2 div4} {
 
   # Branches, limbs, trunks and a stem, each buffer at the centre of what it drives
   set um [$block getDbUnitsPerMicron]
-  set branches [build_level $root $leaves 8 [expr {60 * $um}] BUFx16f_ASAP7_75t_SL clock_branch_$clock]
+  set branches [build_level $root $leaves 8 [expr {60 * $um}] BUFx24_ASAP7_75t_SL clock_branch_$clock]
   set limbs [build_level $root $branches 4 [expr {120 * $um}] BUFx24_ASAP7_75t_SL clock_limb_$clock]
-  set trunks [build_level $root $limbs 4 [expr {240 * $um}] BUFx24_ASAP7_75t_SL clock_trunk_$clock]
-  set stems [build_level $root $trunks 4 [expr {1000 * $um}] BUFx24_ASAP7_75t_SL clock_stem_$clock]
+  # A clock of at most eight limbs has no trunks: its stem drives the limbs, one buffer fewer
+  if {[llength $limbs] > 8} {
+    set trunks [build_level $root $limbs 4 [expr {240 * $um}] BUFx24_ASAP7_75t_SL clock_trunk_$clock]
+  } else {
+    set trunks {}
+  }
+  set stems [build_level $root [expr {[llength $trunks] ? $trunks : $limbs}] 4 [expr {1000 * $um}] \
+    BUFx24_ASAP7_75t_SL clock_stem_$clock]
   foreach item $stems { lappend stem_list [list $driver [[lindex $item 0] getInst]] }
 
-  # Macro clock pins, 25 fF each, get a leaf buffer of their own beside the pin, on the nearest branch
+  # Macro clock pins, 25 fF each, get a leaf buffer of their own beside the pin, on the net of the nearest
+  # limb. Hung on a branch, that buffer and the wire to it came 59 ps after the branch at SS, the latest
+  # pin of clk_div2; from a limb it comes early, and the balance pads it.
   set kept {}
   set index 0
   foreach entry $::palpa_macro_clocks {
@@ -153,7 +161,7 @@ foreach clock {core div2 div4} {
     }
     set iterm [[$block findInst $inst_name] findITerm $pin_name]
     set pin [$iterm getBBox]
-    set nearest [nearest_branch $branches [$pin xCenter] [$pin yCenter]]
+    set nearest [nearest_branch $limbs [$pin xCenter] [$pin yCenter]]
     set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_SL] clock_macro_${clock}_$index]
     set output [odb::dbNet_create $block clock_macro_${clock}_${index}_out]
     $output setSigType CLOCK
@@ -213,19 +221,17 @@ foreach clock {core div2 div4} {
     [llength $limbs] limbs, [llength $trunks] trunks, [llength $stems] stems"
 }
 
-# Repeaters from each driver to its stems, about every 100 um on the longest way, as many on every way
-set longest 0
+# Repeaters from each driver to its stems, one for each 150 um of the way after the first. On M5 a
+# BUFx24 and 140 um of wire take about 57 ps at SS, and three hops of 94 um took 126 ps (the trial
+# with two repeaters on every way, runs/signoff-fourteenth.rst).
 foreach pair $stem_list {
   lassign $pair driver stem
   lassign [port_nets::position [$driver findITerm Y]] x0 y0
   lassign [port_nets::position [$stem findITerm A]] x1 y1
-  set longest [expr {max($longest, abs($x1 - $x0) + abs($y1 - $y0))}]
-}
-set repeaters [expr {max(0, int(ceil($longest / (100.0 * [$block getDbUnitsPerMicron]))) - 1)}]
-foreach pair $stem_list {
-  lassign $pair driver stem
+  set way [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set repeaters [expr {max(0, int(ceil($way / (150.0 * [$block getDbUnitsPerMicron]))) - 1)}]
   set distance [stem_chain $driver $stem $repeaters clock_repeat_[$stem getName]]
-  utl::info FLW 144 [format "%s: %d repeaters over %.1f um from %s" [$stem getName] $repeaters \
+  utl::info FLW 149 [format "%s: %d repeaters over %.1f um from %s" [$stem getName] $repeaters \
     [ord::dbu_to_microns $distance] [$driver getName]]
 }
 

@@ -28,6 +28,15 @@ foreach name {u_root_mux.u_mux u_root_mux.u_select u_core_gate.u_gate u_div2_gat
   set x [expr {$x + [[$inst getMaster] getWidth] + [ord::microns_to_dbu 1]}]
 }
 detailed_placement
+# The root mux and the three gates of the synchronous clocks take their SLVT twins: the gates' outputs
+# came 94 ps after the clk_core pin at SS with the LVT cells that the wrappers name.
+foreach name {u_root_mux.u_mux u_core_gate.u_gate u_div2_gate.u_gate u_div4_gate.u_gate} {
+  set inst [$block findInst u_clock_reset.$name]
+  set twin [regsub {_L$} [[$inst getMaster] getName] _SL]
+  set master [[ord::get_db] findMaster $twin]
+  if {$master eq "NULL"} { utl::error FLW 127 "No SLVT twin $twin for u_clock_reset.$name" }
+  $inst swapMaster $master
+}
 set clock_block_cell {^u_clock_reset\.(u_\w+_mux|u_\w+_gate|u_core_enable)\.}
 foreach inst [$block getInsts] {
   if {![regexp $clock_block_cell [$inst getName]]} continue
