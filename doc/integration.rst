@@ -300,9 +300,10 @@ What each port does:
    * - ``clk_div4_out``
      - Keeps running at 4 ns with a 0.5 ns high phase. The counter is never cleared, so no
        interval is shortened.
-     - Held low from the count of 3 until the restart at edge 10, so the rise-to-rise interval
-       that ends there is 8 to 11 ns after a pulse of eight clk_core cycles or more, and n to
-       n + 3 ns after a pulse of n cycles (4 to 7). Every interval after it is 4 ns.
+     - Held low from the count of 3 until the restart at edge 10. After a pulse of n cycles (n
+       from 4 to 7) that begins with the clk_div4 domain out of reset, the rise-to-rise interval
+       that ends there is n to n + 3 ns. After any other pulse it is 8 to 11 ns. Every interval
+       after it is 4 ns.
    * - ``mac_*``
      - 0 from clk_core edge 7 to 10. A word presented before then is whole, with its timestamp. A
        frame under way is cut at a word boundary, and ``mac_aligned`` falls with the outputs.

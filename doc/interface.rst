@@ -598,9 +598,10 @@ synchronized release, where both rise together, and all three domains leave rese
 clk_core cycles after that. Counting the first clk_core edge after the pin rises as edge 1, the
 divided clocks restart at edge 10 and the three domain resets are released at edge 26. After a
 pulse of eight clk_core cycles or more, the restart is the first rising edge of ``clk_div4_out``
-after the release that ends a rise-to-rise interval longer than 4 ns, an interval of 8 to 11 ns.
-After a pulse of n cycles (n from 4 to 7) that interval is n to n + 3 ns, because the divider runs
-until a clk_div4 edge has reset the clk_div4 registers. Earlier rising edges after the release are
+after the release that ends a rise-to-rise interval longer than 4 ns. After a pulse of n cycles (n
+from 4 to 7) that begins with the clk_div4 domain out of reset, that interval is n to n + 3 ns,
+because the divider runs until a clk_div4 edge has reset the clk_div4 registers. After any other
+pulse it is 8 to 11 ns. Earlier rising edges after the release are
 not fixed, because the divider keeps running until the release has passed the synchronizer. The testbench figure ``divider_phase`` is the
 number of clk_core cycles from the pin release to the restart, and it must be the same after every
 reset.

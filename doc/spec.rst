@@ -435,9 +435,10 @@ from the first edge that samples the pin low, that clk_div4 edge comes at edge 3
 clk_div4's reset, and the clk_div4 registers, the MAC outputs among them, are reset at the next
 clk_div4 edge, edge 7 to 10. Without the condition the counter could park right after the first of
 those edges, and the MAC outputs would keep their last word until the restart. The next clk_div4 edge
-comes by edge 10, so the counter still reaches 3 by R + 7 and the restart keeps its place. The
-rise-to-rise interval that ends at the restart is n to n + 3 ns after a pulse of n cycles (n from 4
-to 7), and 8 to 11 ns after a pulse of eight cycles or more.
+comes by edge 10, so the counter still reaches 3 by R + 7 and the restart keeps its place. After a
+pulse of n cycles (n from 4 to 7) that begins with the clk_div4 domain out of reset, the
+rise-to-rise interval that ends at the restart is n to n + 3 ns. After any other pulse it is 8 to
+11 ns.
 
 Seen from the pins, R is the second clk_core edge after ``rst_core_n`` rises, the restart is the
 tenth and the domains leave reset at the 26th. The testbench prints the clk_core cycles from the
