@@ -1,5 +1,5 @@
 # Balance of the synchronous clocks, at one corner, with the parasitics of the session
-# Within each clock, buffers are added ahead of the stem, trunk, limb, branch and leaf buffers whose sinks come
+# Within each clock, buffers are added ahead of the trunk, branch and leaf buffers whose sinks come
 # early, level by level, so that every subtree comes within a tolerance of its level's target. The
 # leaves get a wider one, since their spread is small and there are hundreds of them.
 # Between the clocks, buffers at the roots of the earlier clocks bring the three means together.
@@ -95,16 +95,12 @@ proc clock_balance::pad {name {pin A}} {
 # Within each clock: pads ahead of the early buffers of each level, top down
 proc clock_balance::within {step tolerance leaf_tolerance} {
   variable synchronous
-  foreach level {stem trunk limb branch leaf} {
+  foreach level {trunk branch leaf} {
     set latencies [latencies]
     clock_balance_open
     foreach clock $synchronous {
       set stats [level_means [dict get $latencies $clock] $level]
-      # A clock of few limbs has no trunks (clock_distribution.tcl)
-      if {![dict size $stats]} {
-        if {$level eq "trunk"} continue
-        utl::error FLW 150 "No $level buffers found for $clock"
-      }
+      if {![dict size $stats]} { utl::error FLW 150 "No $level buffers found for $clock" }
       # The target is a high percentile rather than the latest subtree, so that a few slow subtrees do
       # not pull the whole clock later; what stays above it counts against the skew limit.
       set sorted [lsort -real [lmap stat [dict values $stats] { lindex $stat 0 }]]
@@ -219,9 +215,9 @@ proc clock_balance::shift {step tolerance} {
   }
 }
 
-# The forwarded clock: its port buffer hangs from a limb (clock_distribution.tcl), one buffer above
-# the registers' leaves, so its pin's edge comes early. Buffers ahead of the port buffer bring the
-# pin's edge to lead below the mean of the registers that launch the ports timed against it. The MAC
+# The forwarded clock: its port buffer hangs from a branch (clock_distribution.tcl), beside the
+# registers' leaves. Buffers ahead of the port buffer bring the pin's edge, where it comes early, to
+# lead below the mean of the registers that launch the ports timed against it. The MAC
 # samples on that edge with a hold budget of 0, so a pin's edge after its registers' is made up by hold
 # buffers on each output path, while the setup budget (1.8 ns output delay of a 4 ns period) has
 # room for the lead. Run after between, whose root buffers move the pin with its clock.

@@ -1,15 +1,9 @@
 # Clock distribution of the three synchronous clocks
-# Each clock's driver beside the clock block feeds a stem buffer at the centre of the clock's sinks (two
-# where they spread wider), and below it come trunk, limb, branch and leaf buffers: each leaf clocks at
-# most 24 registers within 40 um or one macro, each branch at most 8 leaves within 60 um, each limb at
-# most 4 branches within 120 um, each trunk at most 4 limbs within 240 um, and each stem at most 4
-# trunks, or 4 limbs where a clock has at most 8 (it then has no trunks). The groups are cut in halves
-# across their longer side until they are small enough, and each buffer is placed at the centre of what
-# it drives, so every net fans out around its driver and no long wire carries the load of a whole group.
-# Clock wires on M5 have 19 ohm/um, and a star net with a 200 um path and 300 um of wire took 147 ps at
-# SS (runs/signoff-thirteenth.rst, where a trunk drove up to 8 branches within 400 um from halfway to
-# the driver). The driver reaches each stem through repeaters. The nets above the leaves are long, so
-# they get a non-default rule and the upper layers.
+# Each clock's driver beside the clock block feeds trunk buffers, each trunk buffer feeds branch buffers and
+# each branch buffer feeds leaf buffers, which clock at most 24 registers within 40 um or one macro. The groups are cut in
+# halves across their longer side until they are small enough, and each buffer is placed at the centre of
+# what it drives, the trunk buffers halfway there from the driver. Trunk and branch nets are long, so they
+# get a non-default rule and the upper layers.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -76,7 +70,7 @@ proc port_buffer {inst} {
   expr {[llength [[$output getNet] getBTerms]] > 0}
 }
 
-# Output net of the buffer nearest to a point, of a level's list
+# Output net of the branch buffer nearest to a point
 proc nearest_branch {branches x y} {
   set best ""
   foreach item $branches {
@@ -90,29 +84,10 @@ proc nearest_branch {branches x y} {
   return $best
 }
 
-# Repeaters from a driver to a stem: count buffers evenly along the way, horizontal first
-proc stem_chain {driver stem count prefix} {
-  set root [[$driver findITerm Y] getNet]
-  set input [$stem findITerm A]
-  lassign [port_nets::position [$driver findITerm Y]] x0 y0
-  lassign [port_nets::position $input] x1 y1
-  set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  set net $root
-  for {set step 1} {$step <= $count} {incr step} {
-    lassign [port_nets::along $x0 $y0 $x1 $y1 0 [expr {$step * $distance / ($count + 1)}]] x y
-    set net [port_nets::buffer $net BUFx24_ASAP7_75t_SL ${prefix}_$step $x $y CLOCK]
-    assign_ndr -ndr clock_trunk -net [$net getName]
-  }
-  $input disconnect
-  $input connect $net
-  return $distance
-}
-
-# Non-default rule for the long clock nets: twice the spacing on M5 to M7
+# Non-default rule for the trunk and branch nets: twice the spacing on M5 to M7
 # The kit's width tables allow only 0.024, 0.12, ... um on M5 and 0.032, 0.16, ... um on M6 and M7,
 # so the rule keeps the minimum width. Twice the width left about 5,300 rect-only violations on M5
 # that detailed routing did not remove (runs/signoff-second.rst).
-set stem_list {}
 create_ndr -name clock_trunk -spacing {M5 0.048 M6 0.064 M7 0.064}
 
 foreach clock {core div2 div4} {
@@ -121,7 +96,7 @@ foreach clock {core div2 div4} {
   set root [[$driver findITerm Y] getNet]
 
   # Sinks: every clock pin on the driver's net. A forwarded clock port, and the flow's buffer in front
-  # of it, hang from a limb below.
+  # of it, hang from a trunk below.
   set sinks {}
   set port_buffers {}
   foreach iterm [$root getITerms] {
@@ -134,23 +109,14 @@ foreach clock {core div2 div4} {
   }
   set leaves [build_level $root $sinks 24 [expr {40 * [$block getDbUnitsPerMicron]}] BUFx12f_ASAP7_75t_SL clock_leaf_$clock]
 
-  # Branches, limbs, trunks and a stem, each buffer at the centre of what it drives
-  set um [$block getDbUnitsPerMicron]
-  set branches [build_level $root $leaves 8 [expr {60 * $um}] BUFx24_ASAP7_75t_SL clock_branch_$clock]
-  set limbs [build_level $root $branches 4 [expr {120 * $um}] BUFx24_ASAP7_75t_SL clock_limb_$clock]
-  # A clock of at most eight limbs has no trunks: its stem drives the limbs, one buffer fewer
-  if {[llength $limbs] > 8} {
-    set trunks [build_level $root $limbs 4 [expr {240 * $um}] BUFx24_ASAP7_75t_SL clock_trunk_$clock]
-  } else {
-    set trunks {}
-  }
-  set stems [build_level $root [expr {[llength $trunks] ? $trunks : $limbs}] 4 [expr {1000 * $um}] \
-    BUFx24_ASAP7_75t_SL clock_stem_$clock]
-  foreach item $stems { lappend stem_list [list $driver [[lindex $item 0] getInst]] }
+  # Branches of about ten leaves within 100 um, then at least two trunk buffers, so that every clock has
+  # the same four levels from its driver
+  set branches [build_level $root $leaves 10 [expr {100 * [$block getDbUnitsPerMicron]}] BUFx16f_ASAP7_75t_SL clock_branch_$clock]
+  set trunk_size [expr {max(2, min(8, ([llength $branches] + 1) / 2))}]
+  set trunks [build_level $root $branches $trunk_size [expr {400 * [$block getDbUnitsPerMicron]}] BUFx24_ASAP7_75t_SL \
+    clock_trunk_$clock [$driver getLocation]]
 
-  # Macro clock pins, 25 fF each, get a leaf buffer of their own beside the pin, on the net of the nearest
-  # limb. Hung on a branch, that buffer and the wire to it came 59 ps after the branch at SS, the latest
-  # pin of clk_div2; from a limb it comes early, and the balance pads it.
+  # Macro clock pins, 25 fF each, get a leaf buffer of their own beside the pin, on the nearest branch
   set kept {}
   set index 0
   foreach entry $::palpa_macro_clocks {
@@ -161,7 +127,7 @@ foreach clock {core div2 div4} {
     }
     set iterm [[$block findInst $inst_name] findITerm $pin_name]
     set pin [$iterm getBBox]
-    set nearest [nearest_branch $limbs [$pin xCenter] [$pin yCenter]]
+    set nearest [nearest_branch $branches [$pin xCenter] [$pin yCenter]]
     set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_SL] clock_macro_${clock}_$index]
     set output [odb::dbNet_create $block clock_macro_${clock}_${index}_out]
     $output setSigType CLOCK
@@ -174,14 +140,16 @@ foreach clock {core div2 div4} {
   }
   set ::palpa_macro_clocks $kept
 
-  # A forwarded clock port leaves through one buffer beside its pin, driven by the limb buffer that
-  # drives the branch nearest the pin. The registers' edge comes through a branch and a leaf buffer
-  # below the limb, so the pin's edge comes before theirs, and clock_balance::port pads the port
-  # buffer's input to its target. The flow's port buffer (buffer_ports, a BUFx2 in LVT) serves as the
-  # port buffer, resized to the leaves' BUFx12f in SLVT. Hung as a register on the nearest leaf, that
-  # BUFx2 put the pin's edge one buffer behind the registers' leaves; on the twelfth run's tree it came
-  # 27 ps after the MAC output registers' branch at FF on global-route parasitics, and hold repair put
-  # 2,231 buffers on the MAC outputs (runs/signoff-twelfth.rst).
+  # A forwarded clock port leaves through one buffer beside its pin, driven by the branch nearest the
+  # pin, beside that branch's leaves, so the pin's edge comes with the registers' edge, and
+  # clock_balance::port pads the port buffer's input where it comes early. The flow's port buffer
+  # (buffer_ports, a BUFx2 in LVT) serves as the port buffer, resized to the leaves' BUFx12f in SLVT.
+  # Hung as a register on the nearest leaf, that BUFx2 put the pin's edge one buffer behind the
+  # registers' leaves; on the twelfth run's tree it came 27 ps after the MAC output registers' branch
+  # at FF on global-route parasitics, and hold repair put 2,231 buffers on the MAC outputs
+  # (runs/signoff-twelfth.rst). Hung on the trunk that drives the nearest branch, it pulled that trunk's
+  # net to the die's edge: 305 um of wire with a slew of 0.36 ns at the branches' inputs, and that
+  # subtree set clk_div4's insertion (runs/signoff-thirteenth.rst).
   foreach bterm [$root getBTerms] {
     set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_SL] clock_port_$clock]
     set output [odb::dbNet_create $block clock_port_${clock}_out]
@@ -206,33 +174,19 @@ foreach clock {core div2 div4} {
     }
     set input [$buffer findITerm A]
     $input disconnect
-    $input connect [[$branch findITerm A] getNet]
-    utl::info FLW 143 "clk_$clock: port buffer [$buffer getName] on [[[$branch findITerm A] getNet] getName]"
+    $input connect [[$branch findITerm Y] getNet]
+    utl::info FLW 143 "clk_$clock: port buffer [$buffer getName] on [[[$branch findITerm Y] getNet] getName]"
   }
 
-  # Non-default rule on the long nets: the root, stem, trunk, limb and branch outputs
+  # Non-default rule on the long nets: the root, trunk and branch outputs
   assign_ndr -ndr clock_trunk -net [$root getName]
-  foreach item [concat $stems $trunks $limbs $branches] {
+  foreach item [concat $trunks $branches] {
     set buffer [[lindex $item 0] getInst]
     set output [[$buffer findITerm Y] getNet]
     assign_ndr -ndr clock_trunk -net [$output getName]
   }
   utl::info FLW 141 "clk_$clock: [llength $sinks] sinks, [llength $leaves] leaves, [llength $branches] branches,\
-    [llength $limbs] limbs, [llength $trunks] trunks, [llength $stems] stems"
-}
-
-# Repeaters from each driver to its stems, one for each 150 um of the way after the first. On M5 a
-# BUFx24 and 140 um of wire take about 57 ps at SS, and three hops of 94 um took 126 ps (the trial
-# with two repeaters on every way, runs/signoff-fourteenth.rst).
-foreach pair $stem_list {
-  lassign $pair driver stem
-  lassign [port_nets::position [$driver findITerm Y]] x0 y0
-  lassign [port_nets::position [$stem findITerm A]] x1 y1
-  set way [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  set repeaters [expr {max(0, int(ceil($way / (150.0 * [$block getDbUnitsPerMicron]))) - 1)}]
-  set distance [stem_chain $driver $stem $repeaters clock_repeat_[$stem getName]]
-  utl::info FLW 149 [format "%s: %d repeaters over %.1f um from %s" [$stem getName] $repeaters \
-    [ord::dbu_to_microns $distance] [$driver getName]]
+    [llength $trunks] trunks"
 }
 
 # scan_clk's branch to clk_reg's mux
