@@ -109,14 +109,11 @@ foreach clock {core div2 div4} {
   }
   set leaves [build_level $root $sinks 24 [expr {40 * [$block getDbUnitsPerMicron]}] BUFx12f_ASAP7_75t_SL clock_leaf_$clock]
 
-  # Branches of about ten leaves within 100 um, then at least two trunk buffers, so that every clock has
-  # the same four levels from its driver
-  set branches [build_level $root $leaves 10 [expr {100 * [$block getDbUnitsPerMicron]}] BUFx16f_ASAP7_75t_SL clock_branch_$clock]
-  set trunk_size [expr {max(2, min(8, ([llength $branches] + 1) / 2))}]
-  set trunks [build_level $root $branches $trunk_size [expr {400 * [$block getDbUnitsPerMicron]}] BUFx24_ASAP7_75t_SL \
-    clock_trunk_$clock [$driver getLocation]]
-
-  # Macro clock pins, 25 fF each, get a leaf buffer of their own beside the pin, on the nearest branch
+  # Macro clock pins, 25 fF each, get a leaf buffer of their own beside the pin, which joins the
+  # register leaves in the branches' groups. Hung on the nearest branch once the branches stood, such a
+  # leaf came up to 59 ps after its branch at SS, with the branch's net stretched to the pin, and set
+  # clk_div2's latest pin; grouped with the leaves, the latest pins came 32 to 37 ps earlier on
+  # global-route parasitics (runs/clock-tree-fourteenth.rst).
   set kept {}
   set index 0
   foreach entry $::palpa_macro_clocks {
@@ -127,18 +124,26 @@ foreach clock {core div2 div4} {
     }
     set iterm [[$block findInst $inst_name] findITerm $pin_name]
     set pin [$iterm getBBox]
-    set nearest [nearest_branch $branches [$pin xCenter] [$pin yCenter]]
     set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_SL] clock_macro_${clock}_$index]
     set output [odb::dbNet_create $block clock_macro_${clock}_${index}_out]
     $output setSigType CLOCK
     $iterm connect $output
-    [$buffer findITerm A] connect $nearest
+    [$buffer findITerm A] connect $root
     [$buffer findITerm Y] connect $output
     $buffer setLocation [$pin xCenter] [$pin yCenter]
     $buffer setPlacementStatus PLACED
+    lappend leaves [list [$buffer findITerm A] [$pin xCenter] [$pin yCenter]]
     incr index
   }
   set ::palpa_macro_clocks $kept
+
+  # Branches of about ten leaves within 100 um, then at least two trunk buffers, so that every clock has
+  # the same four levels from its driver
+  set branches [build_level $root $leaves 10 [expr {100 * [$block getDbUnitsPerMicron]}] BUFx16f_ASAP7_75t_SL clock_branch_$clock]
+  set trunk_size [expr {max(2, min(8, ([llength $branches] + 1) / 2))}]
+  set trunks [build_level $root $branches $trunk_size [expr {400 * [$block getDbUnitsPerMicron]}] BUFx24_ASAP7_75t_SL \
+    clock_trunk_$clock [$driver getLocation]]
+
 
   # A forwarded clock port leaves through one buffer beside its pin, driven by the branch nearest the
   # pin, beside that branch's leaves, so the pin's edge comes with the registers' edge, and
