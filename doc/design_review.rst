@@ -181,8 +181,9 @@ from a reviewer with no part in the revision, who read it as written into the sp
        each of the 675 outputs, about 700 hold cells.
      - low
      - The output registers are leaves of the clk_div4 tree like the gearbox's. The
-       ``clk_div4_out`` pin leaves through a buffer of its own beside the pin, one level above the
-       leaves, padded to 25 ps before the output registers' mean at SS.
+       ``clk_div4_out`` pin leaves through a buffer of its own beside the pin, driven by the
+       nearest branch beside its leaves, and padded where it comes more than 25 ps before the
+       output registers' mean at SS.
      - flow: hold at FF and hold buffers by group (runs/clock-distribution.rst)
    * - 24
      - Balancing pads every subtree up to the latest one and every clock up to the latest mean, so
@@ -191,7 +192,7 @@ from a reviewer with no part in the revision, who read it as written into the sp
      - high
      - Each level is balanced to the 90th percentile of its subtrees and the clocks' means within a
        tolerance, the trunk buffers stand halfway to their branches, and each macro clock pin has a
-       leaf of its own.
+       leaf of its own, grouped into branches with the register leaves.
      - flow: ``scripts/clock_tree.tcl`` after the tree and with global-route parasitics (trials fp3
        and fp4, runs/clock-distribution.rst)
    * - 25
@@ -199,8 +200,9 @@ from a reviewer with no part in the revision, who read it as written into the sp
        shift mode would be untimed.
      - high
      - Sign-off times the gates under that case analysis: its early run found every register clock
-       pin clocked and no endpoint unconstrained in shift mode. The flow's own sessions lift the
-       case analysis on ``scan_mode`` so that their repairs see the shift paths.
+       pin clocked and no endpoint unconstrained in shift mode, with a copy of the kit's
+       sequential Liberty whose clock gates' clock arcs carry no condition. The flow's own timing
+       sessions read the same copy (``flow/liberty.tcl``) and hold ``scan_mode`` as the SDC does.
      - sign-off's early run in CI (``constrained``); hold at FF in shift mode (trial fp4)
    * - 26
      - The stock timing model gives the MAC outputs launched on clk_div4 no arc and

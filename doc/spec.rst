@@ -851,8 +851,8 @@ Clock plan
 
 The clock block stays beside the ``clk_core`` pin, because most clk_core sinks lie in the west half
 (front ends, lane slices and the macros' write ports). The root mux, the three clock gates and the
-flop that holds the clk_core gate open sit there, and a BUFx24 beside each gate drives its clock's
-tree. Each synchronous clock's tree has the same four levels of buffers below its gate, built by the
+flop that holds the clk_core gate open sit there, the mux and the gates in their SLVT twins, and a
+BUFx24 beside each gate drives its clock's tree. Each synchronous clock's tree has the same four levels of buffers below its gate, built by the
 flow's own script rather than the tree builder:
 
 .. list-table::
@@ -881,13 +881,13 @@ which halves the longest wire. The driver, trunk and branch nets carry a non-def
 the spacing on M5 to M7 at the minimum width, since the kit's width tables allow no width between
 the minimum and five times it, and every clock net is routed on M5 to M7. A macro clock pin
 loads 25 fF, as much as a whole leaf of registers, so each one gets a leaf buffer of its own beside
-it on the nearest branch. ``clk_div4_out`` leaves through one BUFx12f beside its pin, driven by the
-trunk buffer of the branch nearest the pin, one buffer level above the registers' leaves; the tree
-stage's balance pads that buffer's input until the pin's edge comes ``CLOCK_PORT_LEAD`` (25 ps)
-before the mean of the registers that launch the MAC outputs at SS. The MAC's hold budget is 0 and
-its setup budget leaves 2.08 ns of the period with the uncertainty, so the lead serves hold at FF,
-where a pin's edge after its registers' is made up by hold buffers on each output. clk_reg's tree is
-the tree builder's.
+it, and these leaves are grouped into branches with the register leaves. ``clk_div4_out`` leaves
+through one BUFx12f beside its pin, driven by the branch nearest the pin beside that branch's
+leaves; where the pin's edge comes more than ``CLOCK_PORT_LEAD`` (25 ps) before the mean of the
+registers that launch the MAC outputs at SS, the tree stage's balance pads that buffer's input up
+to it. The MAC's hold budget is 0 and its setup budget leaves 2.08 ns of the period with the
+uncertainty; a pin's edge after its registers' is made up by hold buffers on each output. clk_reg's
+tree is the tree builder's.
 
 The budget below is worked from the kit's slow-corner tables for each stage at its planned load,
 with wires lumped, and the limits hold at SS with OCV. The 5% late derate turns a 350 ps limit into
@@ -901,11 +901,11 @@ about 333 ps of nominal insertion for clk_core, and 420 ps into 400 ps for the d
      - load
      - delay at SS
      - running total
-   * - root mux (AO22x2), from the pin
+   * - root mux (AO22x2, planned in LVT), from the pin
      - 3 fF
      - 33 ps
      - 33 ps
-   * - clock gate (ICGx1)
+   * - clock gate (ICGx1, planned in LVT)
      - 4 fF
      - 34 ps
      - 67 ps
