@@ -10,10 +10,12 @@ and pins, the clocks and modes, the port budgets, the supply pins and the views.
 The block is not signed off. Every figure below comes from the final database of release 1.0, the
 run recorded in the signoff-tenth run record (commit fc7c19f), unless it names another source, and
 the figures from the views come from the views that its ``make signoff`` wrote. The mended RTL
-(commit 0d640e9) was laid out in the signoff-thirteenth run (commit a7720ff), which is not signed
-off and no release: its clock insertion at the slow corner is over the limits (clk_core 420.3 ps,
-clk_div2 440.0 ps, clk_div4 421.7 ps), hold misses by up to 16.5 ps, and its timing model check
-failed on one arc. Its figures are in the README and that run's record. Figures on paths through
+(commit 0d640e9) was last laid out in the signoff-fourteenth run (commit 666833f), which is not
+signed off and no release: clk_core's insertion at the slow corner is 359.6 ps against 350, clock
+slew at the typical corner is 64.2 ps against 60, and its timing model check failed on one arc
+(``reg_rdata[21]``, 8.1 ps against 5). Its figures are in the README and that run's record; the
+crossing skew below and the second power figure are that run's, and every other figure here is
+release 1.0's. Figures on paths through
 the SRAM macros rest on their typical-only views and are estimates.
 
 Outline and pins
@@ -106,9 +108,9 @@ Clocks
 
 Both divided clocks rise together with clk_core at the block's own clock gates, and every clk_core,
 clk_div2 and clk_div4 path inside is timed at the closest edge pair. The skew of every launch and
-capture register pair that shares a timed path on those crossings is within 80 ps: 71.5 ps at the
-slow corner and 75.0 ps at the fast one at worst, both from clk_core to clk_div2, on the final
-database of the signoff-thirteenth run (``make clock-tree``). The parent sees only
+capture register pair that shares a timed path on those crossings is within 80 ps: from -52.7 to
++50.6 ps at the slow corner and from -54.6 to +46.3 ps at the fast one, on the final database of
+the signoff-fourteenth run (``make clock-tree``). The parent sees only
 ``clk_div4_out``: the MAC outputs' arcs count from its edge at the pin.
 
 The model's clock tree arcs give the latency from the clock pins to the block's clock sinks: 35.3 to
@@ -204,8 +206,10 @@ the notch's west edge, and in the signoff-ninth run (commit a88164d) the drop is
 own drop adds to the block's.
 
 Power on the sustained workload at TT is 173.0 mW, 131.0 mW of it in the macros and 13.4 mW in the
-clock network, with 3.0 mW of leakage (sign-off, signoff-tenth run). The macro share is an
-estimate, since it rests on the typical-only SRAM views.
+clock network, with 3.0 mW of leakage (sign-off, signoff-tenth run); the signoff-fourteenth run
+read 172.7 mW, 131.0 mW in the macros, 13.3 mW in the clock network and 3.0 mW of leakage, and the
+same drop, 1.58% on VDD and 1.79% on VSS. The macro share is an estimate, since it rests on the
+typical-only SRAM views.
 
 Reset behaviour of each domain alone
 ------------------------------------

@@ -6,7 +6,8 @@ OCV, 10% on the typical-only macros and the specification's uncertainty, with id
 the clock tree. Every figure that rests on the SRAM macros' typical-only views is an estimate.
 The RTL freeze and its area figures are recorded in `rtl-freeze <rtl-freeze.rst>`_. Trials fp1 to
 fp4 stop at global routing, where setup and hold are read with global-route parasitics.
-``signoff.csv`` holds the figures that sign-off recorded in the signoff-thirteenth run (``--record``).
+``signoff.csv`` holds the 19 figures of the signoff-fourteenth run's ``--record``, written again from
+that run's ``report.json`` after a checkout reset had put back the committed file (see its record).
 
 .. list-table::
    :header-rows: 1
@@ -444,3 +445,21 @@ fp4 stop at global routing, where setup and hold are read with global-route para
      - 
      - 
      - 
+   * - `clock-tree-fourteenth <clock-tree-fourteenth.rst>`_: six tree trials on the thirteenth run's placement
+     - clock balance (no routing)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `signoff-fourteenth <signoff-fourteenth.rst>`_ (not signed off): clean checkout of 666833f, the thirteenth run's placement; trunk, branch and leaf with macro leaves in the branches' groups, the flow's shift-mode Liberty and via resistance as sign-off's
+     - sign-off
+     - +21.1
+     - 0
+     - +5.7 (FF)
+     - 0
+     - 0
+     - 118,875
+     - 16,432
