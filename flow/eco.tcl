@@ -315,8 +315,257 @@ proc sizing::on_extracted {limit unchanged_masters} {
   foreach entry $left { puts "  left over the slew limit: $entry" }
 }
 
+# Changes of structure, after the hold repair and ahead of the second routing
+# Cells moved and nets touched here, beyond the new and resized cells that the repair leaves
+set moved_cells [dict create]
+set touched_nets [dict create]
+
+# Clock pads on the latest subtrees
+# The tree stage pads the early subtrees with buffers (clock_balance.tcl) on global-route parasitics.
+# On the first routing a padded subtree can come out the clock's latest: in runs/signoff-fourteenth.rst
+# the arm from clock_trunk_core_4 to clock_pad_26 took 66 ps at SS, so the registers behind that pad
+# were 25 ps later than any other and clk_core's insertion 359.6 ps against 350. While a clock's
+# latest register on the extracted parasitics is over its ECO_CLOCK_INSERTION limit, the pad nearest
+# that register on its chain is taken out, its loads joining its input net, if the subtree stays no
+# earlier than the clock's earliest register. The net then loses its wire, so the subtree's new latency
+# is reckoned as the old one less the pad's delay, and the later timing sessions read it from the
+# second routing's extraction.
+namespace eval clock_pads {}
+
+proc clock_pads::arrival {pin_name clock} {
+  set found [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise]
+  if {![dict exists $found $clock]} { utl::error FLW 190 "no $clock arrival at $pin_name" }
+  return [expr {1e12 * [lindex [dict values [dict get $found $clock]] 0]}]
+}
+
+# Latency of each register and macro clock pin of a clock, in ps, leaving out the registers clocked
+# at the root ahead of the tree (as scripts/clock_tree.tcl does)
+proc clock_pads::latencies {clock} {
+  set result [dict create]
+  set found [::clock_arrival::latencies]
+  if {![dict exists $found $clock]} { utl::error FLW 191 "$clock reaches no register" }
+  dict for {pin corners} [dict get $found $clock] {
+    set name [get_full_name $pin]
+    if {[regexp {^u_clock_reset\.u_(core_enable|div[24]_register)\.} $name]} continue
+    dict set result $name [expr {1e12 * [lindex [dict values $corners] 0]}]
+  }
+  return $result
+}
+
+# Tree buffers from a sink's driver up to the first cell that is not a buffer
+proc clock_pads::chain {pin_name} {
+  set chain {}
+  set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
+  for {set hops 0} {$hops < 20 && $net ne "NULL"} {incr hops} {
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    lappend chain [$driver getName]
+    set net [[$driver findITerm A] getNet]
+  }
+  return $chain
+}
+
+proc clock_pads::remove {limits} {
+  set block [ord::get_db_block]
+  foreach {clock limit} $limits {
+    set latency [latencies $clock]
+    set under [dict create]
+    dict for {sink value} $latency {
+      foreach buffer [chain $sink] { dict lappend under $buffer $sink }
+    }
+    set low [tcl::mathfunc::min {*}[dict values $latency]]
+    set refused [dict create]
+    set removed 0
+    while {1} {
+      set latest [lindex [lsort -stride 2 -index 1 -real -decreasing $latency] 0]
+      set high [dict get $latency $latest]
+      if {$high <= $limit} break
+      set pad ""
+      foreach buffer [chain $latest] {
+        if {[string match clock_pad_* $buffer] && ![dict exists $refused $buffer]} { set pad $buffer; break }
+      }
+      if {$pad eq ""} {
+        utl::warn FLW 192 [format "%s: latest register %s at %.1f ps, over %s ps, has no pad left to take out" $clock $latest $high $limit]
+        break
+      }
+      set delay [expr {[arrival $pad/Y $clock] - [arrival $pad/A $clock]}]
+      set subtree [dict get $under $pad]
+      set subtree_low [tcl::mathfunc::min {*}[lmap sink $subtree {dict get $latency $sink}]]
+      if {$subtree_low - $delay < $low} {
+        dict set refused $pad 1
+        continue
+      }
+      set inst [$block findInst $pad]
+      set input [[$inst findITerm A] getNet]
+      set output [[$inst findITerm Y] getNet]
+      foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect $input
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      dict set ::touched_nets [$input getName] $input
+      foreach sink $subtree { dict set latency $sink [expr {[dict get $latency $sink] - $delay}] }
+      dict unset under $pad
+      utl::info FLW 193 [format "%s: %s taken out (%.1f ps), %d registers from %.1f ps, latest now %.1f ps" \
+        $clock $pad $delay [llength $subtree] $high [tcl::mathfunc::max {*}[dict values $latency]]]
+      incr removed
+    }
+    utl::info FLW 194 [format "%s: %d pads taken out, latest %.1f ps reckoned, limit %s ps" $clock $removed \
+      [tcl::mathfunc::max {*}[dict values $latency]] $limit]
+  }
+}
+
+# Output port buffers beside their pins
+# write_timing_model builds an output's arc from its driver's table at the parent's load, so the wire
+# from the port buffer to the pin is left out: in runs/signoff-fourteenth.rst reg_rdata[21]'s buffer
+# stood 15.6 um from its pin and the model read 8.1 ps short of the block. Each output that matches
+# ECO_PORT_BUFFERS and is driven by a buffer further than ECO_PORT_BUFFER_DISTANCE um from its pin gets
+# that buffer placed at the nearest row point to the pin, then legalised.
+namespace eval port_buffers {}
+
+proc port_buffers::move {patterns distance_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set name [$bterm getName]
+    set matched 0
+    foreach pattern $patterns { if {[string match $pattern $name]} { set matched 1 } }
+    if {!$matched} continue
+    set net [$bterm getNet]
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1 || ![[lindex $iterms 0] isOutputSignal]} continue
+    set inst [[lindex $iterms 0] getInst]
+    set master [$inst getMaster]
+    if {![string match BUF* [$master getName]]} continue
+    set pin [$bterm getBBox]
+    set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set box [$inst getBBox]
+    set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+    set distance [expr {abs($px - $cx) + abs($py - $cy)}]
+    if {$distance <= $distance_um * $dbu} continue
+    # Nearest point of a row to the pin, for the cell's lower left corner
+    set best ""
+    foreach row [$block getRows] {
+      set r [$row getBBox]
+      set x [expr {min(max($px - [$master getWidth] / 2, [$r xMin]), [$r xMax] - [$master getWidth])}]
+      set y [$r yMin]
+      set d [expr {abs($x + [$master getWidth] / 2 - $px) + abs($y + [$master getHeight] / 2 - $py)}]
+      if {$best eq "" || $d < [lindex $best 0]} { set best [list $d $x $y] }
+    }
+    lassign $best d x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x $y
+    dict set ::moved_cells [$inst getName] $inst
+    utl::info FLW 195 [format "port buffer %s of %s: %.1f um from its pin, placed at %.1f um" [$inst getName] $name \
+      [expr {$distance / double($dbu)}] [expr {$d / double($dbu)}]]
+    incr moved
+  }
+  utl::info FLW 196 "port buffers placed beside their pins: $moved"
+}
+
+# Clock leaves over the slew limit
+# Leaf nets route on the signal layers (the clock layers bind only the nets above the leaves). In
+# runs/signoff-fourteenth.rst clock_leaf_core_390's net reached ten of its 21 registers through
+# 1.8 to 2.8 kohm of M2 and M3 beside the register port, and their clock slew was 64.2 ps at TT
+# against 60. A leaf whose worst register slew on the extracted parasitics of this session's corner is
+# over ECO_CLOCK_SLEW ps is split in two: the registers fall into two groups about the leaf and its
+# worst register, and a twin of the leaf beside the far group's centre drives that group from the
+# leaf's input net.
+namespace eval clock_leaves {}
+
+proc clock_leaves::centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc clock_leaves::split {limit} {
+  set block [ord::get_db_block]
+  set split 0
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {$driver eq "" || ![string match clock_* [[$driver getInst] getName]]} continue
+    if {![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set leaf 1
+    foreach iterm $loads { if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} { set leaf 0 } }
+    if {$leaf && [llength $loads] > 1} { lappend leaves [list $net $driver $loads] }
+  }
+  foreach entry $leaves {
+    lassign $entry net driver loads
+    set worst ""
+    set slew [dict create]
+    foreach iterm $loads {
+      set value [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+      dict set slew $iterm $value
+      if {$worst eq "" || $value > [dict get $slew $worst]} { set worst $iterm }
+    }
+    if {[dict get $slew $worst] <= $limit} continue
+    set leaf [$driver getInst]
+    # Two groups about the leaf and its worst register
+    set near [centre $leaf]
+    set far [centre [$worst getInst]]
+    for {set round 0} {$round < 20} {incr round} {
+      set groups [dict create near {} far {}]
+      foreach iterm $loads {
+        lassign [centre [$iterm getInst]] x y
+        set to_near [expr {abs($x - [lindex $near 0]) + abs($y - [lindex $near 1])}]
+        set to_far [expr {abs($x - [lindex $far 0]) + abs($y - [lindex $far 1])}]
+        dict lappend groups [expr {$to_far < $to_near ? "far" : "near"}] $iterm
+      }
+      foreach side {near far} {
+        set members [dict get $groups $side]
+        if {![llength $members]} continue
+        set sx 0
+        set sy 0
+        foreach iterm $members { lassign [centre [$iterm getInst]] x y; set sx [expr {$sx + $x}]; set sy [expr {$sy + $y}] }
+        set $side [list [expr {$sx / [llength $members]}] [expr {$sy / [llength $members]}]]
+      }
+    }
+    set far_loads [dict get $groups far]
+    if {[llength $far_loads] < 2 || [llength [dict get $groups near]] < 1} {
+      utl::warn FLW 197 [format "%s: worst register slew %.1f ps, no two groups to split" [$leaf getName] [dict get $slew $worst]]
+      continue
+    }
+    set index 0
+    while {[$block findInst clock_leaf_split_$index] ne "NULL"} { incr index }
+    set name clock_leaf_split_$index
+    set master [$leaf getMaster]
+    set twin [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block ${name}_out]
+    $output setSigType CLOCK
+    set input [[$leaf findITerm A] getNet]
+    [$twin findITerm A] connect $input
+    [$twin findITerm Y] connect $output
+    foreach iterm $far_loads {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    lassign $far x y
+    $twin setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $twin setPlacementStatus PLACED
+    dict set ::touched_nets [$net getName] $net
+    utl::info FLW 198 [format "%s: worst register slew %.1f ps at %s; %s takes %d of its %d registers" [$leaf getName] \
+      [dict get $slew $worst] [[$worst getInst] getName] $name [llength $far_loads] [llength $loads]]
+    incr split
+  }
+  utl::info FLW 199 "clock leaves over $limit ps split: $split"
+}
+
 # Repair
-# ECO_REPAIR is design (slew, capacitance and setup) or hold
+# ECO_REPAIR is design (slew, capacitance and setup), hold, structure (clock pads and port buffers) or
+# clock_slew (clock leaves)
 set skips {-skip_buffer_removal -skip_pin_swap -skip_gate_cloning}
 switch $::env(ECO_REPAIR) {
   design {
@@ -335,7 +584,14 @@ switch $::env(ECO_REPAIR) {
   hold {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$skips -verbose
   }
-  default { utl::error FLW 131 "ECO_REPAIR is $::env(ECO_REPAIR), not design or hold" }
+  structure {
+    clock_pads::remove $::env(ECO_CLOCK_INSERTION)
+    port_buffers::move $::env(ECO_PORT_BUFFERS) $::env(ECO_PORT_BUFFER_DISTANCE)
+  }
+  clock_slew {
+    clock_leaves::split $::env(ECO_CLOCK_SLEW)
+  }
+  default { utl::error FLW 131 "ECO_REPAIR is $::env(ECO_REPAIR), not design, hold, structure or clock_slew" }
 }
 
 # New and resized cells, and the nets on them
@@ -343,13 +599,15 @@ set changed {}
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] &&
+      ![dict exists $moved_cells $name]} continue
   lappend changed $inst
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
   }
 }
+dict for {name net} $touched_nets { dict set touched $name $net }
 utl::info FLW 130 "ECO $::env(ECO_REPAIR) at $corner: [llength $changed] new or resized cells on [dict size $touched] nets"
 
 # Placement of the changed cells only

@@ -76,8 +76,11 @@ $(eval $(call flow_stage,route,cts,$(FLOW_ROUTE_INPUTS),$(FLOW_ORFS) do-5_1_grt 
 # slew, capacitance and setup at the slow corner, hold at the slow corner in shift mode (sign-off found
 # shift-mode hold misses there that the fast corner does not show, runs/signoff-fifth.rst) and in the
 # functional mode, then hold at
-# the fast corner in each mode, each session routing its changed nets globally, and then the whole
-# design routed again in detail along its guides (eco_route.tcl). Then, always, threshold-voltage swaps (eco_vt.tcl), which keep every wire:
+# the fast corner in each mode, each session routing its changed nets globally; then the structure
+# sessions, which take clock pads out of a subtree over its insertion limit and place the register
+# port's output buffers beside their pins at the slow corner, and split clock leaves over the slew
+# limit at the typical corner; and then the whole design routed again in detail along its guides
+# (eco_route.tcl). Then, always, threshold-voltage swaps (eco_vt.tcl), which keep every wire:
 # extraction, the clock balance again at the fast and the slow corner, the hold room at the fast corner
 # in each mode, setup at the slow corner, hold at the fast, the slow and then the typical corner in each
 # mode, and a last check of setup at the slow corner that
@@ -100,7 +103,11 @@ FLOW_ECO_STEPS = $(FLOW_ECO_CLOCK_RUN) ECO_VT_STEP=extract ECO_VT_CORNER=fast RU
   && $(FLOW_ECO_RUN) ECO_CORNER=fast ECO_REPAIR=hold ECO_SDC=$(FLOW_ROOT)/constraints/func.sdc \
     ECO_FROM=5_2_eco_hold_func_slow ECO_TO=5_2_eco_hold_func RUN_LOG_NAME_STEM=5_2_eco_hold_func \
   && $(FLOW_ECO_RUN) ECO_CORNER=fast ECO_REPAIR=hold ECO_SDC=$(FLOW_ROOT)/constraints/shift.sdc \
-    ECO_FROM=5_2_eco_hold_func ECO_TO=5_2_eco_repaired RUN_LOG_NAME_STEM=5_2_eco_hold_shift \
+    ECO_FROM=5_2_eco_hold_func ECO_TO=5_2_eco_hold_shift RUN_LOG_NAME_STEM=5_2_eco_hold_shift \
+  && $(FLOW_ECO_RUN) ECO_CORNER=slow ECO_REPAIR=structure ECO_SDC=$(FLOW_ROOT)/constraints/func.sdc \
+    ECO_FROM=5_2_eco_hold_shift ECO_TO=5_2_eco_structure RUN_LOG_NAME_STEM=5_2_eco_structure \
+  && $(FLOW_ECO_RUN) ECO_CORNER=typical ECO_REPAIR=clock_slew ECO_SDC=$(FLOW_ROOT)/constraints/func.sdc \
+    ECO_FROM=5_2_eco_structure ECO_TO=5_2_eco_repaired RUN_LOG_NAME_STEM=5_2_eco_clock_slew \
   && $(FLOW_ECO_ROUTE_RUN) ECO_ROUTE_STEP=unroute ECO_ROUTE_FROM=5_2_eco_repaired RUN_LOG_NAME_STEM=5_2_eco_unroute \
   && $(FLOW_ECO_ROUTE_RUN) ECO_ROUTE_STEP=detailed RUN_LOG_NAME_STEM=5_2_eco_route \
   && cp $(FLOW_RESULTS)/eco/5_2_route.odb $(FLOW_RESULTS)/5_2_eco_routed.odb
