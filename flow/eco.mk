@@ -14,11 +14,11 @@ export ECO_DETOUR_SLEW   = 288
 export ECO_DETOUR_STEP   = 120
 export ECO_DETOUR_MASTER = BUFx4f_ASAP7_75t_L
 
-# Changes of structure after the hold repair (eco.tcl, ECO_REPAIR=structure and clock_slew): the clock
-# insertion in ps at the slow corner over which a pad comes out of the latest subtree, with 10 ps kept
-# for the second routing; the outputs whose port buffers go beside their pins, and the distance in um
-# over which they move; the clock slew at the typical corner over which a leaf is split, with a
-# sixth of sign-off's 60 ps kept for the second routing.
+# Changes of structure (eco.tcl, ECO_REPAIR=structure and clock_slew): the clock insertion in ps at
+# the slow corner over which a pad comes out of the latest subtree, with 10 ps kept for the second
+# routing; the outputs whose port buffers go beside their pins, and the distance in um over which
+# they move; the clock slew at the typical corner over which a leaf is split, with a sixth of
+# sign-off's 60 ps kept for the second routing.
 export ECO_CLOCK_INSERTION      = clk_core 340 clk_div2 410 clk_div4 410
 export ECO_PORT_BUFFERS         = reg_*
 export ECO_PORT_BUFFER_DISTANCE = 3

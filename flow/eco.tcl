@@ -315,7 +315,8 @@ proc sizing::on_extracted {limit unchanged_masters} {
   foreach entry $left { puts "  left over the slew limit: $entry" }
 }
 
-# Changes of structure, after the hold repair and ahead of the second routing
+# Changes of structure: clock leaves ahead of the timing repair, clock pads and port buffers after the
+# hold repair and ahead of the second routing
 # Cells moved and nets touched here, beyond the new and resized cells that the repair leaves
 set moved_cells [dict create]
 set touched_nets [dict create]
@@ -476,8 +477,12 @@ proc port_buffers::move {patterns distance_um} {
 # 1.8 to 2.8 kohm of M2 and M3 beside the register port, and their clock slew was 64.2 ps at TT
 # against 60. A leaf whose worst register slew on the extracted parasitics of this session's corner is
 # over ECO_CLOCK_SLEW ps is split in two: the registers fall into two groups about the leaf and its
-# worst register, and a twin of the leaf beside the far group's centre drives that group from the
-# leaf's input net.
+# worst register, and a twin of the leaf beside the far group's centre, driven by the leaf, drives
+# that group. The twin hangs on the leaf's own net, so the branch net above keeps its wire and guide:
+# hung on the branch net, which global routing then routed again as a new tree, the twin took
+# clock_leaf_core_384 round by its place, 29 ps later at FF, and three scan hops into that leaf
+# missed hold by up to 7.1 ps (runs/signoff-fifteenth.rst). The split runs ahead of the timing
+# repair, so that the hold repair sees the twin's registers one buffer later.
 namespace eval clock_leaves {}
 
 proc clock_leaves::centre {inst} {
@@ -545,8 +550,7 @@ proc clock_leaves::split {limit} {
     set twin [odb::dbInst_create $block $master $name]
     set output [odb::dbNet_create $block ${name}_out]
     $output setSigType CLOCK
-    set input [[$leaf findITerm A] getNet]
-    [$twin findITerm A] connect $input
+    [$twin findITerm A] connect $net
     [$twin findITerm Y] connect $output
     foreach iterm $far_loads {
       $iterm disconnect

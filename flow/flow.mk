@@ -72,15 +72,14 @@ $(eval $(call flow_stage,route,cts,$(FLOW_ROUTE_INPUTS),$(FLOW_ORFS) do-5_1_grt 
   && cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_unrepaired.odb,5_2_route_unrepaired.odb))
 # The closing ECO on the routed database, in two parts. With FLOW_ECO=1, the clock trees balanced by
 # threshold swaps of their buffers on the first routing's extracted parasitics (eco_vt.tcl's clock
-# step), buffering and sizing for
+# step), clock leaves over the slew limit at the typical corner split (eco.tcl), buffering and sizing for
 # slew, capacitance and setup at the slow corner, hold at the slow corner in shift mode (sign-off found
 # shift-mode hold misses there that the fast corner does not show, runs/signoff-fifth.rst) and in the
 # functional mode, then hold at
 # the fast corner in each mode, each session routing its changed nets globally; then the structure
-# sessions, which take clock pads out of a subtree over its insertion limit and place the register
-# port's output buffers beside their pins at the slow corner, and split clock leaves over the slew
-# limit at the typical corner; and then the whole design routed again in detail along its guides
-# (eco_route.tcl). Then, always, threshold-voltage swaps (eco_vt.tcl), which keep every wire:
+# session, which takes clock pads out of a subtree over its insertion limit and places the register
+# port's output buffers beside their pins; and then the whole design routed again in detail along
+# its guides (eco_route.tcl). Then, always, threshold-voltage swaps (eco_vt.tcl), which keep every wire:
 # extraction, the clock balance again at the fast and the slow corner, the hold room at the fast corner
 # in each mode, setup at the slow corner, hold at the fast, the slow and then the typical corner in each
 # mode, and a last check of setup at the slow corner that
@@ -94,8 +93,10 @@ FLOW_ECO_CLOCK_RUN = $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_vt.tcl EC
 FLOW_ECO_STEPS = $(FLOW_ECO_CLOCK_RUN) ECO_VT_STEP=extract ECO_VT_CORNER=fast RUN_LOG_NAME_STEM=5_2_eco_clock_extract \
   && $(FLOW_ECO_CLOCK_RUN) ECO_VT_STEP=clock ECO_VT_CORNER=fast RUN_LOG_NAME_STEM=5_2_eco_clock_fast \
   && $(FLOW_ECO_CLOCK_RUN) ECO_VT_STEP=clock ECO_VT_CORNER=slow RUN_LOG_NAME_STEM=5_2_eco_clock_slow \
+  && $(FLOW_ECO_RUN) ECO_CORNER=typical ECO_REPAIR=clock_slew ECO_SDC=$(FLOW_ROOT)/constraints/func.sdc \
+    ECO_FROM=5_2_route_clocked ECO_TO=5_2_eco_leaves RUN_LOG_NAME_STEM=5_2_eco_clock_slew \
   && $(FLOW_ECO_RUN) ECO_CORNER=slow ECO_REPAIR=design ECO_SDC=$(FLOW_ROOT)/constraints/func.sdc \
-    ECO_FROM=5_2_route_clocked ECO_TO=5_2_eco_setup RUN_LOG_NAME_STEM=5_2_eco_setup \
+    ECO_FROM=5_2_eco_leaves ECO_TO=5_2_eco_setup RUN_LOG_NAME_STEM=5_2_eco_setup \
   && $(FLOW_ECO_RUN) ECO_CORNER=slow ECO_REPAIR=hold ECO_SDC=$(FLOW_ROOT)/constraints/shift.sdc \
     ECO_FROM=5_2_eco_setup ECO_TO=5_2_eco_hold_shift_slow RUN_LOG_NAME_STEM=5_2_eco_hold_shift_slow \
   && $(FLOW_ECO_RUN) ECO_CORNER=slow ECO_REPAIR=hold ECO_SDC=$(FLOW_ROOT)/constraints/func.sdc \
@@ -105,9 +106,7 @@ FLOW_ECO_STEPS = $(FLOW_ECO_CLOCK_RUN) ECO_VT_STEP=extract ECO_VT_CORNER=fast RU
   && $(FLOW_ECO_RUN) ECO_CORNER=fast ECO_REPAIR=hold ECO_SDC=$(FLOW_ROOT)/constraints/shift.sdc \
     ECO_FROM=5_2_eco_hold_func ECO_TO=5_2_eco_hold_shift RUN_LOG_NAME_STEM=5_2_eco_hold_shift \
   && $(FLOW_ECO_RUN) ECO_CORNER=slow ECO_REPAIR=structure ECO_SDC=$(FLOW_ROOT)/constraints/func.sdc \
-    ECO_FROM=5_2_eco_hold_shift ECO_TO=5_2_eco_structure RUN_LOG_NAME_STEM=5_2_eco_structure \
-  && $(FLOW_ECO_RUN) ECO_CORNER=typical ECO_REPAIR=clock_slew ECO_SDC=$(FLOW_ROOT)/constraints/func.sdc \
-    ECO_FROM=5_2_eco_structure ECO_TO=5_2_eco_repaired RUN_LOG_NAME_STEM=5_2_eco_clock_slew \
+    ECO_FROM=5_2_eco_hold_shift ECO_TO=5_2_eco_repaired RUN_LOG_NAME_STEM=5_2_eco_structure \
   && $(FLOW_ECO_ROUTE_RUN) ECO_ROUTE_STEP=unroute ECO_ROUTE_FROM=5_2_eco_repaired RUN_LOG_NAME_STEM=5_2_eco_unroute \
   && $(FLOW_ECO_ROUTE_RUN) ECO_ROUTE_STEP=detailed RUN_LOG_NAME_STEM=5_2_eco_route \
   && cp $(FLOW_RESULTS)/eco/5_2_route.odb $(FLOW_RESULTS)/5_2_eco_routed.odb

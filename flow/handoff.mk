@@ -70,3 +70,8 @@ $(HANDOFF_WORK)/model_%.checked: $(FLOW_ROOT)/scripts/check_timing_model.tcl
 	  CHECK_CORNER=$* CHECK_ODB=$(HANDOFF_FINAL).odb CHECK_SPEF=$(HANDOFF_FINAL).spef \
 	  CHECK_SDC=$(HANDOFF_WORK)/func_model.sdc CHECK_LIB=$(HANDOFF_DIR)/palpa_pcs_$*.lib
 	touch $@
+
+# Figures of the two timing models that the integration notes quote
+.PHONY: model-figures
+model-figures: $(HANDOFF_DIR)/palpa_pcs_slow.lib $(HANDOFF_DIR)/palpa_pcs_fast.lib
+	$(PYTHON) $(FLOW_ROOT)/scripts/model_figures.py $^
