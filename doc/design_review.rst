@@ -231,3 +231,19 @@ from a reviewer with no part in the revision, who read it as written into the sp
      - low
      - The specification now says that clk_core may start one root edge late after power-up.
      - four-state simulation (``scripts/fourstate``), which starts from unknown states
+   * - 30
+     - The tree is balanced on global-route parasitics, so once routed a padded subtree can come out
+       the clock's latest, and a leaf net, which routes on the signal layers, can reach registers
+       over M2 and M3 with more than the clock slew limit allows.
+     - medium
+     - The closing ECO splits a leaf over 50 ps of clock slew at TT ahead of its timing repair, and
+       takes a pad out of a subtree over its insertion limit at SS after the hold repair, both on
+       the first routing's extracted parasitics (``flow/eco.tcl``).
+     - the project's clock check at SS and sign-off's clock slew at TT on the final database
+       (runs/signoff-fifteenth.rst, runs/signoff-sixteenth.rst)
+   * - 31
+     - ``write_timing_model`` builds an output's clock-to-output arc from its driver's table at the
+       parent's load, so a wire between the port buffer and the pin is missing from the model.
+     - medium
+     - The closing ECO places the register port's output buffers beside their pins.
+     - flow: ``make handoff`` (``scripts/check_timing_model.tcl``)

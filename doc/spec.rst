@@ -829,7 +829,11 @@ The MAC side carries 676 pins on the 100 um east edge of the south arm, about 0.
 they are spread over M4 and M6. The timer's 96 pins sit on the lowest 40 um of the notch's west
 inner edge and the register port's 86 pins on 20 um of its south inner edge, 20 um east of the
 corner. The 164 gasket pins, ``clk_core``
-and ``scan_clk`` share the 199 um west edge.
+and ``scan_clk`` share the 199 um west edge. The register port's output buffers stand beside their
+pins, placed there by the closing ECO, because the timing model's clock-to-output arc is its
+driver's table at the parent's load and leaves out the wire from the driver to the pin: in run
+signoff-fourteenth ``reg_rdata[21]``'s buffer stood 15.6 um from its pin and the model read 8.1 ps
+short of the block.
 
 The notch is a hard placement blockage with no rows. In the block's own run it also carries routing
 obstructions on every layer, so that nothing of this block is routed there. The hand-off LEF leaves the
@@ -957,6 +961,23 @@ the buffering ECO, so that its hold repair sees the balanced trees, and once mor
 routing. The 5 ps under the 80 ps limit cover the final extraction. On the ninth run's final
 database it took clk_div2 to 73.7 ps at FF and 63.0 ps at SS with 11 swaps, on two pads, two trunk
 and two branch buffers of its west subtrees (runs/clock-vt-balance.rst).
+
+Threshold swaps can only slow a subtree, and two faults of the routed trees need a change of
+structure, which the closing ECO makes on the first routing's extracted parasitics. A pad that the
+balance placed on global-route figures can leave its subtree the clock's latest once routed: in
+run signoff-fourteenth the trunk arm to ``clock_pad_26`` took 66 ps at SS, and clk_core's
+insertion was 359.6 ps. After the hold repair, while a clock's latest register at SS is over 340 ps
+for clk_core or 410 ps for the divided clocks, the pad nearest that register comes out, provided
+its subtree stays no earlier than the clock's earliest register. Leaf nets route on the signal
+layers, since the clock layers bind only the nets above the leaves, and a leaf in a crowded place
+can reach part of its registers over M2 and M3: ``clock_leaf_core_390`` beside the register port
+reached ten of its 21 through 1.8 to 2.8 kohm, and their clock slew was 64.2 ps at TT against 60.
+Ahead of the timing repair, a leaf whose worst register slew at TT is over 50 ps is split: its
+registers fall into two groups about the leaf and its worst register, and a twin of the leaf beside
+the far group, driven by the leaf, drives that group. The twin hangs on the leaf's own net, so the
+branch net keeps its wire and guide; hung on the branch net, which global routing then routed anew,
+it made a neighbouring leaf 29 ps later at FF and three scan hops into that leaf missed hold
+(runs/signoff-fifteenth.rst).
 
 .. list-table::
    :header-rows: 1
