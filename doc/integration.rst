@@ -7,16 +7,13 @@ parent places the block, fills the notch with its own cells and routing, and rea
 register-port pins on the notch's inner edges. This note says what the parent needs: the outline
 and pins, the clocks and modes, the port budgets, the supply pins and the views.
 
-The block is not signed off. Every figure below comes from the final database of release 1.0, the
-run recorded in the signoff-tenth run record (commit fc7c19f), unless it names another source, and
-the figures from the views come from the views that its ``make signoff`` wrote. The mended RTL
-(commit 0d640e9) was last laid out in the signoff-fourteenth run (commit 666833f), which is not
-signed off and no release: clk_core's insertion at the slow corner is 359.6 ps against 350, clock
-slew at the typical corner is 64.2 ps against 60, and its timing model check failed on one arc
-(``reg_rdata[21]``, 8.1 ps against 5). Its figures are in the README and that run's record; the
-crossing skew below and the second power figure are that run's, and every other figure here is
-release 1.0's. Figures on paths through
-the SRAM macros rest on their typical-only views and are estimates.
+The mended RTL (commit 0d640e9) was laid out in the signoff-sixteenth run (flow of commit 4661c6e),
+whose sign-off read ``SIGNOFF PASS`` with every project check and both timing model checks passed;
+it is no release, since its build reused earlier runs' stages (see its run record). Every figure
+below comes from that run's final database and from the views that its ``make signoff`` wrote,
+unless it names another source; the outline, pins and supply straps come from the floorplan, whose
+scripts are unchanged since release 1.0 (commit fc7c19f). Figures on paths through the SRAM macros
+rest on their typical-only views and are estimates.
 
 Outline and pins
 ----------------
@@ -94,8 +91,8 @@ Clocks
        pin: ``create_generated_clock -name clk_div4_out -source [get_pins u_pcs/clk_core]
        -edges {1 2 9} [get_pins u_pcs/clk_div4_out]``, not on a port of its own downstream, since
        the MAC outputs launch from that pin, and samples on its rising edge. Its rising edge follows
-       clk_core by 329.0 ps at the slow corner and 234.4 ps at the fast one, with 10 fF on the pin
-       and no derates (model figures); every fF more adds 2.6 and 1.2 ps.
+       clk_core by 269.3 ps at the slow corner and 201.3 ps at the fast one, with 10 fF on the pin
+       and no derates (model figures, ``make model-figures``); every fF more adds 0.4 and 0.2 ps.
    * - ``clk_reg``
      - 10 ns
      - The register port's clock, asynchronous to all others. Its crossings into clk_div4 are
@@ -108,16 +105,15 @@ Clocks
 
 Both divided clocks rise together with clk_core at the block's own clock gates, and every clk_core,
 clk_div2 and clk_div4 path inside is timed at the closest edge pair. The skew of every launch and
-capture register pair that shares a timed path on those crossings is within 80 ps: from -52.7 to
-+50.6 ps at the slow corner and from -54.6 to +46.3 ps at the fast one, on the final database of
-the signoff-fourteenth run (``make clock-tree``). The parent sees only
+capture register pair that shares a timed path on those crossings is within 80 ps: from -32.0 to
++30.8 ps at the slow corner and from -47.8 to +37.7 ps at the fast one (``make clock-tree``). The parent sees only
 ``clk_div4_out``: the MAC outputs' arcs count from its edge at the pin.
 
-The model's clock tree arcs give the latency from the clock pins to the block's clock sinks: 35.3 to
-339.1 ps on clk_core at the slow corner and 20.3 to 229.1 ps at the fast one, and 101.2 to 142.1 ps
-and 66.3 to 95.7 ps on clk_reg. The parent balances its own port registers against the mean clock
-arrival in the block, which the budgets count from: clk_core 301.9 ps and clk_reg 139.4 ps at the
-slow corner, and 198.4 and 89.7 ps at the fast one (sign-off's figures).
+The model's clock tree arcs give the latency from the clock pins to the block's clock sinks: 31.0 to
+326.1 ps on clk_core at the slow corner and 19.3 to 246.6 ps at the fast one, and 101.7 to 118.3 ps
+and 67.3 to 80.5 ps on clk_reg. The parent balances its own port registers against the mean clock
+arrival in the block, which the budgets count from: clk_core 308.7 ps and clk_reg 133.1 ps at the
+slow corner, and 207.2 and 84.1 ps at the fast one (sign-off's figures).
 
 Modes
 -----
@@ -127,7 +123,7 @@ clocks only. In ``func`` the parent holds ``scan_mode``, ``scan_en`` and ``scan_
 ``shift`` it holds ``clk_core`` and ``clk_reg`` still and sets ``scan_mode``. Both resets are
 asynchronous at the pins: each gets one period of its clock as a maximum delay and no hold check.
 There is no timing model of the shift mode, so the tester paths are judged on the block alone
-(shift-mode setup +3,915.9 ps at the slow corner, sign-off).
+(shift-mode setup +3,696.6 ps at the slow corner, sign-off).
 
 Port budgets
 ------------
@@ -149,33 +145,33 @@ its clock at the pin, and the longest and shortest clock-to-output delays at 10 
    * - ``gasket_*``
      - clk_core
      - input 450 ps
-     - setup -57.2, hold 170.2 ps
-     - setup -81.9, hold 132.8 ps
+     - setup -114.9, hold 200.8 ps
+     - setup -111.9, hold 152.5 ps
    * - ``timer_*``
      - clk_core
      - input 400 ps
-     - setup 16.8, hold 128.6 ps
-     - setup -48.5, hold 118.4 ps
+     - setup -93.7, hold 192.2 ps
+     - setup -104.4, hold 153.3 ps
    * - ``reg_*`` inputs
      - clk_reg
      - input 4.5 ns
-     - setup 557.7, hold 39.1 ps
-     - setup 270.5, hold 44.5 ps
+     - setup 574.7, hold 19.5 ps
+     - setup 269.8, hold 30.9 ps
    * - ``reg_*`` outputs
      - clk_reg
      - output 4.5 ns
-     - 233.8 to 275.7 ps
-     - 135.5 to 160.8 ps
+     - 245.8 to 325.8 ps
+     - 142.8 to 181.5 ps
    * - ``mac_*``
      - clk_div4_out at its pin
      - output 1.8 ns
-     - 74.1 to 166.4 ps
-     - 39.0 to 67.7 ps
+     - 104.1 to 188.6 ps
+     - 50.4 to 88.9 ps
    * - ``scan_out`` (func)
      - clk_core
      - output 500 ps, a bound only
-     - up to 514.8 ps
-     - up to 351.9 ps
+     - up to 507.8 ps
+     - up to 333.7 ps
 
 Chains 4 to 6 end in clk_div2 and clk_div4 registers, whose clocks the parent cannot see, so
 ``scan_out[4]`` to ``scan_out[6]`` have no arc. Chain 7 ends in a clk_reg register of the register port,
@@ -184,8 +180,9 @@ clk_reg and not to clk_core.
 
 The model's arcs leave out the 5% derates, as ``write_timing_model`` does. The parent's own cell
 derate scales the clock-to-output arcs as the block's derate would, but not the setup and hold
-constraints: there the block with its derates reads 22 to 37 ps more setup at the slow corner than
-the model on the three setup arcs compared, for example +41.3 ps against +16.8 ps on ``timer_ns[11]``.
+constraints: there the block with its derates reads 19.4 to 38.1 ps more setup at the slow corner
+than the model on the three setup arcs compared, for example -71.7 ps against -93.7 ps on
+``timer_ns[23]``.
 
 Power
 -----
@@ -205,11 +202,10 @@ the notch's west edge, and in the signoff-ninth run (commit a88164d) the drop is
 (11.0 mV, at lane 10's deskew macro) and 1.79% on VSS, as again in signoff-tenth. A parent with another M8 pitch or feed must run the analysis again, and its
 own drop adds to the block's.
 
-Power on the sustained workload at TT is 173.0 mW, 131.0 mW of it in the macros and 13.4 mW in the
-clock network, with 3.0 mW of leakage (sign-off, signoff-tenth run); the signoff-fourteenth run
-read 172.7 mW, 131.0 mW in the macros, 13.3 mW in the clock network and 3.0 mW of leakage, and the
-same drop, 1.58% on VDD and 1.79% on VSS. The macro share is an estimate, since it rests on the
-typical-only SRAM views.
+Power on the sustained workload at TT is 172.8 mW, 131.0 mW of it in the macros and 13.4 mW in the
+clock network, with 3.0 mW of leakage (sign-off), and the drop is again 1.58% on VDD (11.0 mV) and
+1.79% on VSS (12.5 mV). The macro share is an estimate, since it rests on the typical-only SRAM
+views.
 
 Reset behaviour of each domain alone
 ------------------------------------
@@ -554,9 +550,12 @@ The make rules also check what they wrote. ``scripts/check_lef.tcl`` reads the a
 and fails on an obstruction over the notch, a missing OVERLAP, or a pin that faces blocked area; it
 must also fail on two bad abstracts made from the real one (notch obstructed on every layer, OVERLAP
 left out). ``scripts/check_timing_model.tcl`` compares five arcs of each model with the block's own
-paths at that corner and fails above 2 ps for a setup arc and 5 ps for a clock-to-output arc. In the
-signoff-tenth run the largest difference was 1.2 ps at the slow corner (``reg_rdata[8]`` clock to
-output, 275.7 ps in the model against 276.8 ps in the block) and 0.8 ps at the fast one.
+paths at that corner and fails above 2 ps for a setup arc and 5 ps for a clock-to-output arc. The
+largest difference was 0.6 ps at the slow corner (``mac_ts[82]`` clock to output, 188.6 ps in the
+model against 189.2 ps in the block) and 0.4 ps at the fast one. The register port's output
+buffers stand beside their pins, since the model's arc leaves out the wire from an output's driver
+to its pin; with ``reg_rdata[21]``'s buffer 15.6 um away, the fourteenth run's model read 8.1 ps
+short of the block.
 
 A trial on a copy of a final database names the folder above its results:
 ``make handoff FLOW_WORK=/path`` reads ``/path/results/asap7/palpa_pcs/base/6_final.*`` and writes

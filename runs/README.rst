@@ -6,8 +6,7 @@ OCV, 10% on the typical-only macros and the specification's uncertainty, with id
 the clock tree. Every figure that rests on the SRAM macros' typical-only views is an estimate.
 The RTL freeze and its area figures are recorded in `rtl-freeze <rtl-freeze.rst>`_. Trials fp1 to
 fp4 stop at global routing, where setup and hold are read with global-route parasitics.
-``signoff.csv`` holds the 19 figures of the signoff-fourteenth run's ``--record``, written again from
-that run's ``report.json`` after a checkout reset had put back the committed file (see its record).
+``signoff.csv`` holds the 19 figures of the signoff-sixteenth run's ``--record``.
 
 .. list-table::
    :header-rows: 1
@@ -463,3 +462,21 @@ that run's ``report.json`` after a checkout reset had put back the committed fil
      - 0
      - 118,875
      - 16,432
+   * - `signoff-fifteenth <signoff-fifteenth.rst>`_ (stopped): checkout moved to c39bf10, from the ECO stage; a clock pad out, port buffers beside their pins, a leaf split with its twin on the branch net
+     - finish
+     - +26.4 (flow)
+     - 0
+     - -7.1 (FF, flow)
+     - 0
+     - 0
+     - 
+     - 
+   * - `signoff-sixteenth <signoff-sixteenth.rst>`_ (SIGNOFF PASS): checkout moved to 4661c6e, from the ECO stage, and to 0591427 (pending file emptied) before sign-off; the leaf split ahead of the repair with its twin on the leaf's own net
+     - sign-off
+     - +26.3
+     - 0
+     - +1.2 (FF)
+     - 0
+     - 0
+     - 118,966
+     - 16,439

@@ -1,5 +1,5 @@
 Fifteenth run: structure changes in the closing ECO, stopped after the finish stage
-=================================================================================
+===================================================================================
 
 The run adds to the closing ECO the three changes that the fourteenth run's misses called for
 (`signoff-fourteenth <signoff-fourteenth.rst>`_), in two sessions after the hold repair and ahead of
