@@ -8,8 +8,9 @@ register-port pins on the notch's inner edges. This note says what the parent ne
 and pins, the clocks and modes, the port budgets, the supply pins and the views.
 
 The mended RTL (commit 0d640e9) was laid out in the signoff-sixteenth run (flow of commit 4661c6e),
-whose sign-off read ``SIGNOFF PASS`` with every project check and both timing model checks passed;
-it is no release, since its build reused earlier runs' stages (see its run record). Every figure
+which met every target: sign-off read ``SIGNOFF PASS``, and every project check and both timing
+model checks passed. That run is not the block's sign-off, since its build reused earlier runs'
+stages (see its run record). Every figure
 below comes from that run's final database and from the views that its ``make signoff`` wrote,
 unless it names another source; the outline, pins and supply straps come from the floorplan, whose
 scripts are unchanged since release 1.0 (commit fc7c19f). Figures on paths through the SRAM macros

@@ -471,7 +471,7 @@ fp4 stop at global routing, where setup and hold are read with global-route para
      - 0
      - 
      - 
-   * - `signoff-sixteenth <signoff-sixteenth.rst>`_ (SIGNOFF PASS): checkout moved to 4661c6e, from the ECO stage, and to 0591427 (pending file emptied) before sign-off; the leaf split ahead of the repair with its twin on the leaf's own net
+   * - `signoff-sixteenth <signoff-sixteenth.rst>`_ (SIGNOFF PASS, every target met; not a clean run, so not sign-off): checkout moved to 4661c6e, from the ECO stage, and to 0591427 (pending file emptied) before sign-off; the leaf split ahead of the repair with its twin on the leaf's own net
      - sign-off
      - +26.3
      - 0

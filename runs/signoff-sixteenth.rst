@@ -1,5 +1,5 @@
-Sixteenth run: the closing ECO's structure sessions, signed off
-===============================================================
+Sixteenth run: the closing ECO's structure sessions, every target met
+=====================================================================
 
 The run lays out the mended RTL again with the closing ECO of 4661c6e: the three structure changes
 of the fifteenth run (`signoff-fifteenth <signoff-fifteenth.rst>`_), with the clock leaf split moved
@@ -14,6 +14,10 @@ checkout moved forward to 0591427, which changes only ``signoff/pending`` (empti
 row left it) and documents; no flow stage reads them, and sign-off read the emptied file. So the
 layout is 4661c6e's and the sign-off verdict is 0591427's. ``runs/signoff.csv`` holds this run's
 ``--record``.
+
+The run is therefore not the requirements' sign-off, which is one ``make signoff`` of one commit
+from a clean checkout with an empty build: it met every target, but no stage before the ECO ran in
+it.
 
 .. list-table::
    :header-rows: 1
