@@ -7,14 +7,14 @@ parent places the block, fills the notch with its own cells and routing, and rea
 register-port pins on the notch's inner edges. This note says what the parent needs: the outline
 and pins, the clocks and modes, the port budgets, the supply pins and the views.
 
-The mended RTL (commit 0d640e9) was laid out in the signoff-sixteenth run (flow of commit 4661c6e),
-which met every target: sign-off read ``SIGNOFF PASS``, and every project check and both timing
-model checks passed. That run is not the block's sign-off, since its build reused earlier runs'
-stages (see its run record). Every figure
-below comes from that run's final database and from the views that its ``make signoff`` wrote,
-unless it names another source; the outline, pins and supply straps come from the floorplan, whose
-scripts are unchanged since release 1.0 (commit fc7c19f). Figures on paths through the SRAM macros
-rest on their typical-only views and are estimates.
+The block was signed off in the signoff-seventeenth run: ``make signoff`` in a clean checkout of
+commit f769e32 (release 2.0) with an empty build, which read ``SIGNOFF PASS`` with every project
+check and both timing model checks passed. Every figure below comes from that run's final database
+and views, unless it names another source. That database is byte-identical to the sixteenth run's,
+on which most figures were first read; the timing model figures were printed again from this run's
+views (``make model-figures``) and are unchanged. The outline, pins and supply straps come from the
+floorplan, whose scripts are unchanged since release 1.0 (commit fc7c19f). Figures on paths through
+the SRAM macros rest on their typical-only views and are estimates.
 
 Outline and pins
 ----------------

@@ -6,7 +6,8 @@ OCV, 10% on the typical-only macros and the specification's uncertainty, with id
 the clock tree. Every figure that rests on the SRAM macros' typical-only views is an estimate.
 The RTL freeze and its area figures are recorded in `rtl-freeze <rtl-freeze.rst>`_. Trials fp1 to
 fp4 stop at global routing, where setup and hold are read with global-route parasitics.
-``signoff.csv`` holds the 19 figures of the signoff-sixteenth run's ``--record``.
+``signoff.csv`` holds the 19 figures of the signoff-seventeenth run's ``--record`` (equal to the
+sixteenth run's).
 
 .. list-table::
    :header-rows: 1
@@ -472,6 +473,15 @@ fp4 stop at global routing, where setup and hold are read with global-route para
      - 
      - 
    * - `signoff-sixteenth <signoff-sixteenth.rst>`_ (SIGNOFF PASS, every target met; not a clean run, so not sign-off): checkout moved to 4661c6e, from the ECO stage, and to 0591427 (pending file emptied) before sign-off; the leaf split ahead of the repair with its twin on the leaf's own net
+     - sign-off
+     - +26.3
+     - 0
+     - +1.2 (FF)
+     - 0
+     - 0
+     - 118,966
+     - 16,439
+   * - `signoff-seventeenth <signoff-seventeenth.rst>`_ (SIGNOFF PASS, signed off): clean checkout of f769e32 with an empty build, end to end; the same final database as signoff-sixteenth, byte for byte
      - sign-off
      - +26.3
      - 0
