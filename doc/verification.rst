@@ -81,7 +81,9 @@ Checks made in every run:
      - 56-block skew, a second boundary during traffic, starts beside removed markers and 64 or
        more blocks after one, starts 20 or more blocks deep
    * - ``+test=log``
-     - register-map refusals, log reads during back-to-back minimum frames, fill, overflow, wrap,
+     - register-map refusals; a LOG_FILL read, an ID read, a CONTROL write and a refused ID write
+       each held 30 clk_reg cycles after its ``reg_ack``, which must not come again; log reads
+       during back-to-back minimum frames, fill, overflow, wrap,
        refused pointers (fill below 0, above 256, a move back), a disabled log, and releases of a
        full log right after a register-map read (no start logged before the edge that takes the
        write or before the log can take the sent pointer, none dropped after it must have)
@@ -389,7 +391,12 @@ Checks seen to fail
        by overflow, aligns again 1.68 us into the silence and fails with ``mac_aligned high during
        the silence of gasket lane 1``, followed by words that match no sent blocks. The RTL of commit
        0d640e9 passes.
-   * - IR feed points current (``make power-sources-check``)
+   * - register port, no second ``reg_ack`` for a request held after its ``reg_ack`` (log)
+     - a copy of the RTL in which the port's take of a request no longer clears ``request_fresh``
+       (``rtl/register_port.sv``, the IDLE state): the log run fails on the held LOG_FILL read with
+       ``reg_ack again for the request to 000a held 1 cycles after its reg_ack``. With the hold
+       starting after that read, it fails on the held ID read, answered again every 8 clk_reg
+       cycles, and on the CONTROL write the same way. The unchanged RTL passes.
      - the feed-point file generated before the notch's corridors (commit e2a7674), checked on the
        floorplan of commit df32213: fails with one VDD and two VSS points that no M7 strap reaches
        any more (runs/signoff-fifth.rst); passes on the regenerated file
@@ -445,12 +452,11 @@ Not checked
   still searching; the write refusals of LOG_WRITE_POINTER, LOG_FILL, LOG_OVERFLOW_COUNT,
   DOUBLE_START_COUNT, the lane registers and the log window (only STATUS and ID are written in a
   run); a counter or status read as it changes; a request dropped before ``reg_ack`` outside a
-  reset, and one still held after its ``reg_ack``; a log-pointer access taken on the first or
-  second clk_reg edge of ``rst_core_n``; the LOG_READ_POINTER refusal for three clk_reg cycles after
-  the port is ready again following ``rst_core_n``; the first gasket word after the release
-  (clk_core edge 27); the log taking entries again within 85 ns of ``rst_reg_n``; and a
-  LOG_READ_POINTER write taken less than four clk_reg cycles after the last pointer was sent,
-  whose pointer waits for the fourth cycle.
+  reset; a log-pointer access taken on the first or second clk_reg edge of ``rst_core_n``; the
+  LOG_READ_POINTER refusal for three clk_reg cycles after the port is ready again following
+  ``rst_core_n``; the first gasket word after the release (clk_core edge 27); the log taking
+  entries again within 85 ns of ``rst_reg_n``; and a LOG_READ_POINTER write taken less than four
+  clk_reg cycles after the last pointer was sent, whose pointer waits for the fourth cycle.
 - The edges and windows above were worked out from the RTL and a short simulation of the clock,
   reset and register-port units alone, with no metastability modelled.
 

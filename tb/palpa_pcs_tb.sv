@@ -1434,6 +1434,15 @@ module palpa_pcs_tb;
     reg_expect(ADDR_MARKER_SPACING, spacing, 32'hFFFF_FFFF, "MARKER_SPACING after refused writes");
     reg_expect(ADDR_LANE_RELOCK, 32'h0, 32'hFFFF_FFFF, "LANE_RELOCK");
 
+    // Requests held 30 cycles after their reg_ack, long enough for a second carried access
+    port.hold_cycles = 30;
+    reg_read(ADDR_LOG_FILL, data);
+    reg_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID with the request held");
+    reg_write(ADDR_CONTROL, 32'h1);
+    reg_refused(1, ADDR_ID, 32'h0, "held write to ID");
+    port.hold_cycles = 0;
+    reg_expect(ADDR_CONTROL, 32'h1, 32'hFFFF_FFFF, "CONTROL after held requests");
+
     // Read latency with no log writes
     line.mode = MODE_IDLE;
     wait_ns(2000.0);

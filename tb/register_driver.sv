@@ -19,6 +19,7 @@ module register_driver (
   bit latency_check = 1;
   int latency_limit = 13;
   int timeout_cycles = 200;
+  int hold_cycles = 0;
 
   // Results of the last access
   int failures = 0;
@@ -44,6 +45,7 @@ module register_driver (
   int abort_cycles = 0;
   real request_ns = 0.0;
   real ack_rise_ns = 0.0;
+  int held_cycles = 0;
 
   // The port raises reg_ack at the clk_reg edge that answers, or takes a log pointer access
   always @(posedge reg_ack) ack_rise_ns = $realtime;
@@ -73,7 +75,10 @@ module register_driver (
     if (reg_err && !reg_ack) fail("reg_err without reg_ack");
     if (!reg_ack && reg_rdata != '0) fail($sformatf("reg_rdata %08h without reg_ack", reg_rdata));
     if (reg_ack && last_ack) fail("reg_ack high for two cycles");
-    if (reg_ack && !active) fail($sformatf("reg_ack with no request (address %04h)", command_addr));
+    if (reg_ack && !active && held_cycles > 0)
+      fail($sformatf("reg_ack again for the request to %04h held %0d cycles after its reg_ack", reg_addr,
+                     held_cycles));
+    else if (reg_ack && !active) fail($sformatf("reg_ack with no request (address %04h)", command_addr));
     if (reg_ack && active && (command_we || reg_err) && reg_rdata != '0)
       fail($sformatf("reg_rdata %08h on the answer to a write or a refused access", reg_rdata));
   endfunction
@@ -92,8 +97,12 @@ module register_driver (
         result_ack_ns = ack_rise_ns;
         active = 0;
         completed += 1;
-        reg_req = 1'b0;
-        low_cycles = 0;
+        if (hold_cycles > 0) begin
+          held_cycles = 1;
+        end else begin
+          reg_req = 1'b0;
+          low_cycles = 0;
+        end
       end else if ((abort || cycles >= timeout_cycles) && reg_req) begin
         // An answer can still come while the reset crosses the port's synchronizer
         reg_req = 1'b0;
@@ -108,6 +117,15 @@ module register_driver (
         active = 0;
         completed += 1;
         low_cycles = 3;
+      end
+    end else if (held_cycles > 0) begin
+      // A request still held after its reg_ack must not be taken again
+      if (held_cycles >= hold_cycles) begin
+        reg_req = 1'b0;
+        low_cycles = 0;
+        held_cycles = 0;
+      end else begin
+        held_cycles += 1;
       end
     end else begin
       if (low_cycles < 100) low_cycles += 1;
