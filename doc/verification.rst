@@ -59,11 +59,19 @@ Checks made in every run:
        domain takes the reset at the first ``clk_div4_out`` rise at or after edge 3. The next rise
        must come at edge 7 to 10, and every ``mac_*`` output must read 0 from it until
        ``mac_aligned`` rises again after the domains have left reset. The core resets of
-       ``reg_reset`` are checked the same way.
+       ``reg_reset`` are checked the same way. At each of the four long resets, the request in
+       flight and the two accesses refused while the core side is in reset are each held 16
+       clk_reg cycles after their answer, which must not come again.
    * - ``+test=reg_reset``
      - ``rst_reg_n`` alone in mid-traffic; a MARKER_SPACING write cut at 0 to 7 cycles after the
-       request, dropped or held through the reset; a held write with ``rst_core_n`` following;
-       the log emptied, settings and BIP counts kept
+       request, dropped or held through the reset; a LOG_READ_POINTER write and a MARKER_SPACING
+       write, each raised 2 to 5 cycles after one ``rst_reg_n`` pulse, before the port is ready, and
+       held through a second pulse; a held write with ``rst_core_n`` following; a read raised one
+       to three cycles before the release of an ``rst_reg_n`` pulse while ``rst_core_n`` stays
+       asserted, refused as the port leaves its reset. Each request held through a reset and the
+       refused read are held 16 clk_reg cycles after their ``reg_err`` answer, and so are the
+       reads after a held request up to the one that reads its register back; no answer may come
+       again. Then the log emptied, settings and BIP counts kept.
    * - ``+test=relock_skew``
      - 56-block skew, lane numbers and slips, global and single-lane relock with the skew moved.
        MARKER_SPACING is then written as 131, and again as 128, while every lane is in lock. The
@@ -391,6 +399,20 @@ Checks seen to fail
        by overflow, aligns again 1.68 us into the silence and fails with ``mac_aligned high during
        the silence of gasket lane 1``, followed by words that match no sent blocks. The RTL of commit
        0d640e9 passes.
+   * - register port, no second ``reg_ack`` for a request held after a ``reg_err`` answer
+       (core_reset, reg_reset)
+     - three copies of the RTL, each with one refusal in ``rtl/register_port.sv`` that no longer
+       clears ``request_fresh``, under ``signoff run --only bench``. With the refusal of the DRAIN
+       state, core_reset fails at its first core reset on a MARKER_SPACING access refused while
+       ``rst_core_n`` is seen asserted, answered again in every cycle: ``reg_ack again for the
+       request to 0003 held 1 cycles after its reg_ack``. With the refusal of the SETTLE state,
+       reg_reset fails the same way on the ID read raised during an ``rst_reg_n`` pulse (``request
+       to 0000``). With the IDLE state's ``reg_err`` answer to a request held through
+       ``rst_reg_n``, reg_reset fails on the held LOG_READ_POINTER write, executed again at once
+       (``request to 0009 held 1 cycles``); in a copy of the bench that holds only the
+       MARKER_SPACING writes of that loop, it fails on the held write, carried to the register map
+       again and answered 5 cycles after its ``reg_err`` answer (``request to 0003 held 5
+       cycles``). The bench of commit 60615a0 passes all three copies; the unchanged RTL passes.
    * - register port, no second ``reg_ack`` for a request held after its ``reg_ack`` (log)
      - a copy of the RTL in which the port's take of a request no longer clears ``request_fresh``
        (``rtl/register_port.sv``, the IDLE state): the log run fails on the held LOG_FILL read with
@@ -447,16 +469,19 @@ Not checked
 - The bound of four clk_div4 cycles on a log read is checked indirectly, as read latency under
   log writes no more than two clk_reg cycles above the idle latency.
 - Outcomes that the interface document gives where two requests meet, and that no run exercises:
-  reading the log entry at the write pointer as it is written; releasing an entry before all four
-  of its words are read; a status read right after a relock write, and a relock while lanes are
-  still searching; the write refusals of LOG_WRITE_POINTER, LOG_FILL, LOG_OVERFLOW_COUNT,
+  reading the log entry at the write pointer as it is written; releasing an entry before all four of
+  its words are read; a status read right after a relock write, and a relock while lanes are still
+  searching; the write refusals of LOG_WRITE_POINTER, LOG_FILL, LOG_OVERFLOW_COUNT,
   DOUBLE_START_COUNT, the lane registers and the log window (only STATUS and ID are written in a
   run); a counter or status read as it changes; a request dropped before ``reg_ack`` outside a
-  reset; a log-pointer access taken on the first or second clk_reg edge of ``rst_core_n``; the
-  LOG_READ_POINTER refusal for three clk_reg cycles after the port is ready again following
-  ``rst_core_n``; the first gasket word after the release (clk_core edge 27); the log taking
-  entries again within 85 ns of ``rst_reg_n``; and a LOG_READ_POINTER write taken less than four
-  clk_reg cycles after the last pointer was sent, whose pointer waits for the fourth cycle.
+  reset; a request still held after its ``reg_ack`` when ``rst_reg_n`` begins, which the rule for a
+  request up when that reset begins answers again with ``reg_ack`` and ``reg_err``; a request up and
+  not yet taken when ``rst_reg_n`` begins while ``rst_core_n`` is asserted; a log-pointer access
+  taken on the first or second clk_reg edge of ``rst_core_n``; the LOG_READ_POINTER refusal for
+  three clk_reg cycles after the port is ready again following ``rst_core_n``; the first gasket word
+  after the release (clk_core edge 27); the log taking entries again within 85 ns of ``rst_reg_n``;
+  and a LOG_READ_POINTER write taken less than four clk_reg cycles after the last pointer was sent,
+  whose pointer waits for the fourth cycle.
 - The edges and windows above were worked out from the RTL and a short simulation of the clock,
   reset and register-port units alone, with no metastability modelled.
 

@@ -209,6 +209,10 @@ module palpa_pcs_tb;
   // reset or a silent gasket cannot come earlier; we allow a few words for rounding
   localparam real SETTLE_WORDS = 8350.0;
 
+  // Cycles for which a request is held after a reg_err answer. It is longer than the 12-cycle bound
+  // on an access, so an access taken again and carried to the register map is answered while it holds.
+  localparam int ANSWER_HOLD_CYCLES = 16;
+
   always @(negedge clk_div4_out) begin
     if (trackers_started_ns >= 0.0 && monitor.bus.aligned) begin
       if ($realtime - trackers_started_ns < SETTLE_WORDS * line.word_period_ns)
@@ -736,7 +740,10 @@ module palpa_pcs_tb;
       // Settings that the reset must undo
       reg_write(ADDR_CONTROL, 32'h0);
 
-      // A request in flight at the assertion ends with reg_err, unless answered before the reset reached clk_reg
+      // A request in flight at the assertion ends with reg_err, unless answered before the reset reached
+      // clk_reg. This request and the two refused while the core side is in reset are each held
+      // ANSWER_HOLD_CYCLES cycles after their answer, which must not come again.
+      port.hold_cycles = ANSWER_HOLD_CYCLES;
       fork
         begin
           logic [31:0] data;
@@ -760,6 +767,11 @@ module palpa_pcs_tb;
       port.access(1, ADDR_MARKER_SPACING, 32'd1024, acked, err, rdata, latency);
       if (!acked || !err || latency > 4)
         fail($sformatf("access during core reset: acked %0d, err %0d after %0d cycles", acked, err, latency));
+      port.access(0, ADDR_ID, '0, acked, err, rdata, latency);
+      if (!acked || !err || latency > 4)
+        fail($sformatf("read during core reset: acked %0d, err %0d after %0d cycles", acked, err, latency));
+      port.hold_cycles = 0;
+      port.wait_released();
       wait_reg(20 + round);
 
       // Reassertion in the park and in the hold
@@ -825,6 +837,11 @@ module palpa_pcs_tb;
     int entry_sequence;
     int first_new;
     bit hold;
+    int gap;
+    bit carried;
+    logic [15:0] address;
+    logic [31:0] written;
+    real released_ns;
     watchdog_ns = 100000.0;
     line_defaults(6);
     line.mode = MODE_RANDOM;
@@ -832,7 +849,9 @@ module palpa_pcs_tb;
     power_on();
     monitor.quiet = 0;
 
-    // Writes cut by rst_reg_n at every distance from the request; the odd ones hold reg_req through the reset
+    // Writes cut by rst_reg_n at every distance from the request; the odd ones hold reg_req through the
+    // reset. Such a write, and the read after it, are held ANSWER_HOLD_CYCLES cycles after their answer,
+    // in which no answer may come again.
     previous = 32'd16384;
     port.timeout_cycles = 60;
     for (int offset = 0; offset < 8; offset++) begin
@@ -868,7 +887,10 @@ module palpa_pcs_tb;
       rst_reg_n = 1'b1;
       rst_reg_release_ns = $realtime;
       port.abort = 0;
+      if (hold) port.hold_cycles = ANSWER_HOLD_CYCLES;
       port.access(0, ADDR_MARKER_SPACING, '0, acked, err, rdata, latency);
+      port.hold_cycles = 0;
+      port.wait_released();
       port.latency_check = 1;
       if (!acked || err) fail($sformatf("first read after rst_reg_n: acked %0d, err %0d", acked, err));
       else if (rdata != previous && rdata != value)
@@ -883,9 +905,16 @@ module palpa_pcs_tb;
       previous = value;
     end
 
-    // A pointer write raised between two rst_reg_n pulses and held through the second is answered with
-    // reg_err. Its outcome is unknown, so the log holds either no write or the whole value, never a part.
-    for (int gap = 2; gap <= 5; gap++) begin
+    // A write raised between two rst_reg_n pulses, before the port is ready, and held through the
+    // second is answered with reg_err. It and the read after it are held ANSWER_HOLD_CYCLES cycles after
+    // their answer. Its outcome is unknown, so the register holds either its old value or the whole new
+    // one, never a part. The pointer write is answered on clk_reg, the MARKER_SPACING write is carried
+    // into clk_div4.
+    for (int trial = 0; trial < 8; trial++) begin
+      gap = 2 + trial / 2;
+      carried = trial % 2;
+      address = carried ? ADDR_MARKER_SPACING : ADDR_LOG_READ_POINTER;
+      written = carried ? 32'(400 + gap) : 32'd256;
       rst_reg_assert_ns = 1.0e12;
       @(negedge clk_reg);
       #(reg_period_ns / 4.0);
@@ -904,10 +933,10 @@ module palpa_pcs_tb;
           int cycles;
           bit ok;
           bit refused;
-          port.access(1, ADDR_LOG_READ_POINTER, 32'd256, ok, refused, data, cycles);
-          if (!ok) fail("pointer write held through rst_reg_n got no answer");
+          port.access(1, address, written, ok, refused, data, cycles);
+          if (!ok) fail($sformatf("write to %04h held through rst_reg_n got no answer", address));
           else if (!refused && $realtime > rst_reg_assert_ns)
-            fail("pointer write held through rst_reg_n answered without reg_err");
+            fail($sformatf("write to %04h held through rst_reg_n answered without reg_err", address));
         end
       join_none
       wait_reg(gap);
@@ -921,18 +950,30 @@ module palpa_pcs_tb;
       @(posedge clk_reg);
       #(reg_period_ns / 4.0);
       rst_reg_n = 1'b1;
-      port.access(0, ADDR_LOG_READ_POINTER, '0, acked, err, rdata, latency);
+      port.hold_cycles = ANSWER_HOLD_CYCLES;
+      port.access(0, address, '0, acked, err, rdata, latency);
+      port.hold_cycles = 0;
+      port.wait_released();
       port.latency_check = 1;
-      if (!acked || err || (rdata != 0 && rdata != 256))
-        fail($sformatf("LOG_READ_POINTER after a held pointer write: acked %0d, err %0d, value %0d", acked, err,
-                       rdata));
-      reg_expect(ADDR_LOG_FILL, (512 - rdata) % 512, 32'hFFFF_FFFF, "LOG_FILL after a held pointer write");
-      if (rdata != 0) reg_write(ADDR_LOG_READ_POINTER, 32'h0);
+      if (carried) begin
+        if (!acked || err || (rdata != previous && rdata != written))
+          fail($sformatf("MARKER_SPACING after a held write of %0d: acked %0d, err %0d, value %0d, %0d before",
+                         written, acked, err, rdata, previous));
+        previous = rdata;
+      end else begin
+        if (!acked || err || (rdata != 0 && rdata != 256))
+          fail($sformatf("LOG_READ_POINTER after a held pointer write: acked %0d, err %0d, value %0d", acked, err,
+                         rdata));
+        reg_expect(ADDR_LOG_FILL, (512 - rdata) % 512, 32'hFFFF_FFFF, "LOG_FILL after a held pointer write");
+        if (rdata != 0) reg_write(ADDR_LOG_READ_POINTER, 32'h0);
+      end
     end
 
     // A write held through rst_reg_n, with rst_core_n asserted as the port comes out of its reset at
     // every clk_reg cycle around the moment it becomes ready. The write is answered with reg_err once
-    // both sides are out of reset, and the core reset leaves its register at the reset value.
+    // both sides are out of reset, and the core reset leaves its register at the reset value. From the
+    // release of rst_reg_n, every request up to the read that finds the reset value is held
+    // ANSWER_HOLD_CYCLES cycles after its answer.
     port.timeout_cycles = 150;
     for (int offset = 2; offset <= 8; offset++) begin
       rst_reg_assert_ns = 1.0e12;
@@ -961,6 +1002,7 @@ module palpa_pcs_tb;
       @(posedge clk_reg);
       #(reg_period_ns / 4.0);
       rst_reg_n = 1'b1;
+      port.hold_cycles = ANSWER_HOLD_CYCLES;
       #(real'(offset) * reg_period_ns);
       core_pin_low();
       wait_core(60);
@@ -968,10 +1010,57 @@ module palpa_pcs_tb;
       port.access(0, ADDR_MARKER_SPACING, '0, acked, err, rdata, latency);
       while (acked && err && $realtime - rst_reg_assert_ns < 2000.0)
         port.access(0, ADDR_MARKER_SPACING, '0, acked, err, rdata, latency);
+      port.hold_cycles = 0;
+      port.wait_released();
       port.latency_check = 1;
       if (!acked || err || rdata != 32'd16384)
         fail($sformatf("MARKER_SPACING after a held write and rst_core_n: acked %0d, err %0d, value %0d (offset %0d)",
                        acked, err, rdata, offset));
+    end
+
+    // A read raised during an rst_reg_n pulse while rst_core_n stays asserted is refused as the port
+    // comes out of its reset, and is held ANSWER_HOLD_CYCLES cycles after its reg_err answer. It is
+    // raised one to three cycles before the release.
+    for (int early = 1; early <= 3; early++) begin
+      core_pin_low();
+      wait_core(20);
+      @(negedge clk_reg);
+      #(reg_period_ns / 4.0);
+      rst_reg_n = 1'b0;
+      port.latency_check = 0;
+      wait_reg(4);
+      port.quiet = 1;
+      wait_reg(4 - early);
+      port.hold_cycles = ANSWER_HOLD_CYCLES;
+      fork
+        begin
+          logic [31:0] data;
+          int cycles;
+          bit ok;
+          bit refused;
+          port.access(0, ADDR_ID, '0, ok, refused, data, cycles);
+          if (!ok || !refused)
+            fail($sformatf("read raised during rst_reg_n with rst_core_n asserted: acked %0d, err %0d (raised %0d cycles before the release)",
+                           ok, refused, early));
+        end
+      join_none
+      wait_reg(early);
+      port.quiet = 0;
+      @(posedge clk_reg);
+      #(reg_period_ns / 4.0);
+      rst_reg_n = 1'b1;
+      released_ns = $realtime;
+      wait_reg(20);
+      port.hold_cycles = 0;
+      port.wait_released();
+      release_core_reset();
+      port.access(0, ADDR_ID, '0, acked, err, rdata, latency);
+      while (acked && err && $realtime - released_ns < 2000.0)
+        port.access(0, ADDR_ID, '0, acked, err, rdata, latency);
+      port.latency_check = 1;
+      if (!acked || err || rdata != ID_VALUE)
+        fail($sformatf("ID after a read refused as the port left rst_reg_n: acked %0d, err %0d, value %08h", acked,
+                       err, rdata));
     end
 
     port.timeout_cycles = 200;

@@ -46,6 +46,7 @@ module register_driver (
   real request_ns = 0.0;
   real ack_rise_ns = 0.0;
   int held_cycles = 0;
+  int held_limit = 0;
 
   // The port raises reg_ack at the clk_reg edge that answers, or takes a log pointer access
   always @(posedge reg_ack) ack_rise_ns = $realtime;
@@ -98,7 +99,9 @@ module register_driver (
         active = 0;
         completed += 1;
         if (hold_cycles > 0) begin
+          // The hold is fixed at the answer, so a test may change hold_cycles once its access returns
           held_cycles = 1;
+          held_limit = hold_cycles;
         end else begin
           reg_req = 1'b0;
           low_cycles = 0;
@@ -120,7 +123,7 @@ module register_driver (
       end
     end else if (held_cycles > 0) begin
       // A request still held after its reg_ack must not be taken again
-      if (held_cycles >= hold_cycles) begin
+      if (held_cycles >= held_limit) begin
         reg_req = 1'b0;
         low_cycles = 0;
         held_cycles = 0;
@@ -141,6 +144,11 @@ module register_driver (
       end
     end
   endfunction
+
+  // Until the request of the last access, if held after its answer, has fallen
+  task automatic wait_released();
+    wait (held_cycles == 0);
+  endtask
 
   // One access; acked is 0 when no answer came (timeout or abort). Callers may overlap, so each waits
   // for its own turn and its own completion.
