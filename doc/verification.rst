@@ -419,6 +419,7 @@ Checks seen to fail
        ``reg_ack again for the request to 000a held 1 cycles after its reg_ack``. With the hold
        starting after that read, it fails on the held ID read, answered again every 8 clk_reg
        cycles, and on the CONTROL write the same way. The unchanged RTL passes.
+   * - IR feed points current (``make power-sources-check``)
      - the feed-point file generated before the notch's corridors (commit e2a7674), checked on the
        floorplan of commit df32213: fails with one VDD and two VSS points that no M7 strap reaches
        any more (runs/signoff-fifth.rst); passes on the regenerated file
